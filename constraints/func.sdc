@@ -17,6 +17,17 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# SCAN DATA
+# A scan flop takes SCD only while its SCE is high (next state SCE & SCD | !SCE & D), and scan_en holds every
+# SCE low in this mode, so data at SCD is never captured. The kit's setup checks at SCD carry no condition,
+# which times the chains' pad inputs and domain changes as functional paths. Their setup is not checked here,
+# and hold stays checked, so the shift paths get their hold buffers from the functional repair. Scan flops
+# are placed after synthesis, so the synthesized netlist has no SCD pin.
+set scan_data [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data] > 0} {
+  set_false_path -setup -to $scan_data
+}
+
 # BOARD
 # Every input enters through a pad, so the board's edge is given at the pad pin.
 set_load 10.0 [all_outputs]

@@ -115,31 +115,28 @@ detailed_placement
 save_stage 5_cts_tree.odb
 
 # TIMING REPAIR
-# The constraints are read again so that port budgets follow the built tree. The second reading also carries
-# test_mode's constant through its pad to the clock muxes, which the first reading does not.
+# The constraints are read again so that port budgets follow the built tree and the test pins are held low
+# again for the functional repair.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The timer checks setup at every scan-data pin although scan_en is held low, and the stitched chains take
-# the pad inputs and cross clock domains there. Those setup checks are dropped for the repair only, and hold
-# stays checked, so the shift paths get hold buffers.
-set scan_data_pins [get_pins -hierarchical */SCD]
-set_false_path -setup -to $scan_data_pins
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
 # SRAM inputs need up to 1.4 ns of hold at the slow corner. The margin covers part of what the routed wires
-# take from the placement estimate.
-repair_timing -hold -hold_margin 0.1 -verbose
+# take from the placement estimate. The hold buffers and their legalization cost some setup, which a short
+# second pass takes back.
+repair_timing -hold -hold_margin 0.15 -verbose
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_buffering
 detailed_placement
 check_placement -verbose
 global_connect
 save_stage 5_cts.odb
 
 # REPORTS
-# Reports read the constraints as written.
-unset_path_exceptions -setup -to $scan_data_pins
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -18,6 +18,10 @@ FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.sha flow/floorplan.tcl flow/outline.tcl f
 PDN_INPUTS = $(FLOW_DIR)/2_floorplan.sha flow/pdn.tcl flow/outline.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/3_pdn.sha flow/global_place.tcl
 PLACE_INPUTS = $(FLOW_DIR)/4_1_global_place.sha flow/place.tcl
+SCAN_INPUTS = $(FLOW_DIR)/4_place.sha flow/scan_stitch.tcl
+CTS_INPUTS = $(FLOW_DIR)/4_scan.sha flow/cts.tcl
+GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/grt.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl
 
 define update_hash
 	@mkdir -p $(FLOW_DIR)
@@ -25,7 +29,7 @@ define update_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1:.sha=)) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global-place place floorplan-check picture layout-picture
+.PHONY: FORCE synth floorplan pdn global-place place scan cts grt route floorplan-check picture layout-picture
 FORCE:
 
 $(FLOW_DIR)/1_synth.sha: FORCE
@@ -38,6 +42,14 @@ $(FLOW_DIR)/4_1_global_place.sha: $(FLOW_DIR)/3_pdn.sha FORCE
 	$(call update_hash,$@,$(GLOBAL_PLACE_INPUTS))
 $(FLOW_DIR)/4_place.sha: $(FLOW_DIR)/4_1_global_place.sha FORCE
 	$(call update_hash,$@,$(PLACE_INPUTS))
+$(FLOW_DIR)/4_scan.sha: $(FLOW_DIR)/4_place.sha FORCE
+	$(call update_hash,$@,$(SCAN_INPUTS))
+$(FLOW_DIR)/5_cts.sha: $(FLOW_DIR)/4_scan.sha FORCE
+	$(call update_hash,$@,$(CTS_INPUTS))
+$(FLOW_DIR)/5_1_grt.sha: $(FLOW_DIR)/5_cts.sha FORCE
+	$(call update_hash,$@,$(GRT_INPUTS))
+$(FLOW_DIR)/5_2_route.sha: $(FLOW_DIR)/5_1_grt.sha FORCE
+	$(call update_hash,$@,$(ROUTE_INPUTS))
 
 # MACRO LIBERTY
 # The kit's views give A_DOUT a capacitance limit of 6.4e-14 in picofarads, which stops the resizer (RSZ-0169).
@@ -66,12 +78,24 @@ $(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/4_1_global_place.sha | $(FLOW_DIR)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/global_place.tcl) RUN_LOG_NAME_STEM=4_1_global_place
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.sha | $(FLOW_DIR)/4_1_global_place.odb $(SRAM_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/place.tcl) RUN_LOG_NAME_STEM=4_place
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.sha | $(FLOW_DIR)/4_place.odb $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scan_stitch.tcl) RUN_LOG_NAME_STEM=4_scan
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha | $(FLOW_DIR)/4_scan.odb $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=5_cts
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha | $(FLOW_DIR)/5_cts.odb $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/grt.tcl) RUN_LOG_NAME_STEM=5_1_grt
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.sha | $(FLOW_DIR)/5_1_grt.odb $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route.tcl) RUN_LOG_NAME_STEM=5_2_route
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 global-place: $(FLOW_DIR)/4_1_global_place.odb
 place: $(FLOW_DIR)/4_place.odb
+scan: $(FLOW_DIR)/4_scan.odb
+cts: $(FLOW_DIR)/5_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
 
 # FLOORPLAN CHECK
 # CI checks the global placement, and CHECK_ODB can name any later database.

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+load_stage 5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ROUTING LAYERS
+# Signals stay on Metal2 to Metal5, below the TopMetal grid. Metal2 is crowded by the cells' pins and the
+# macros' pin edges, so it gets the largest adjustment.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# GLOBAL ROUTE
+set congestion $::env(FLOW_DIR)/5_1_grt_congestion.rpt
+pin_access
+global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion
+
+# REPAIR ON ROUTED WIRES
+# The placement estimate misses some long nets by a wide margin, where a nor2_1 then drives 0.25 pF of routed
+# wire with a 3 ns slew, still inside the kit's limit. The repair is therefore held to a 1 ns slew, which
+# buffers those nets. The limit is the flow's own and stays out of the constraints. Slew and capacitance are
+# mended first, then setup and hold, each followed by legalization and a reroute of the nets it moved.
+estimate_parasitics -global_routing
+set_max_transition 1.0 [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ANTENNAS
+# The macros' LEF gives antenna areas for their pins, so the router's own check covers the nets into them.
+# The repair legalizes its diodes and reroutes their nets itself.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file $::env(FLOW_DIR)/5_1_grt_antenna.rpt
+check_placement -verbose
+global_connect
+save_stage 5_1_grt.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+set reports $::env(FLOW_DIR)/5_1_grt_timing.rpt
+report_tns -max -digits 3 > $reports
+report_tns -min -digits 3 >> $reports
+report_worst_slack -max -digits 3 >> $reports
+report_worst_slack -min -digits 3 >> $reports
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format end -digits 3 >> $reports
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end -digits 3 >> $reports
+}
+report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} >> $reports
+report_checks -path_delay min -corner fast -digits 3 -fields {slew cap fanout} >> $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10 -digits 3 >> $reports
+
+# SRAM read paths
+set read_pins {}
+foreach inst [macro_insts] {
+  lappend read_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+}
+report_checks -path_delay max -corner slow -from $read_pins -group_path_count 9 -format end -digits 3 >> $reports
+report_design_area >> $reports
