@@ -17,7 +17,7 @@ check: bench global-place early floorplan-check
 
 # Mutants rerun every bench run for each of 50 mutants, so they take the most time: give them six cores.
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 6 --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
 
 EARLY_OUT ?= build/signoff/early
 early: global-place

@@ -59,7 +59,7 @@ First review
      - Sticky fail bits left from scan would fail a BIST pass.
      - minor
      - Cleared at the start of a pass.
-     - not covered by a committed test, because nothing at the pins sets a fail bit before a pass; ``test=bist`` runs two passes and checks that the second reports every macro good
+     - bench run ``test=bist``: a pass with ``test_mode`` raised just after its start leaves all nine fail bits set, and the next pass must clear them at its start and report every macro good
    * - DR-10
      - A tester holding ``spi_cs_n`` high during shift would clear the SPI flops.
      - minor

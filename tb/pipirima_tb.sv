@@ -49,6 +49,8 @@ module pipirima_tb;
   localparam logic [6:0] ADDR_CONTROL     = 7'h02;
   localparam logic [6:0] ADDR_STATUS      = 7'h03;
   localparam logic [6:0] ADDR_FRAME_SLIP  = 7'h05;
+  localparam logic [6:0] ADDR_MAX_UPDATE  = 7'h06;
+  localparam logic [6:0] ADDR_LAST_UPDATE = 7'h07;
   localparam logic [6:0] ADDR_BIST_RESULT = 7'h08;
   localparam logic [6:0] ADDR_BIST_CYCLES = 7'h09;
   localparam logic [6:0] ADDR_MOD         = 7'h10;
@@ -70,6 +72,7 @@ module pipirima_tb;
   bit      core_stopped = 1'b0;
   bit      link_stopped = 1'b0;
   bit      monitor_on = 1'b0;
+  bit      fail_allowed = 1'b0;
   int      channels = 12;
   realtime watchdog_ns = 2.0e6;
 
@@ -381,7 +384,7 @@ module pipirima_tb;
                      bist_fail));
       return;
     end
-    if (bist_done && bist_fail)
+    if (bist_done && bist_fail && !fail_allowed)
       fail("bist_fail high after a pass");
     if (sd_valid) begin
       if (packet_length == 0)
@@ -816,14 +819,50 @@ module pipirima_tb;
   endtask
 
   // BIST RUN
-  task automatic run_bist();
+  task automatic wait_pass_start(string where);
+    realtime limit;
+    limit = $realtime + 100.0 * LINK_PERIOD;
+    while (bist_done !== 1'b0 && $realtime < limit)
+      @(posedge clk_core or negedge bist_done);
+    if (bist_done !== 1'b0)
+      fail($sformatf("%s: bist_done still high 100 link cycles after bist_start", where));
+  endtask
+
+  task automatic run_bist(logic [15:0] capability);
     logic [15:0] first_cycles;
     logic [15:0] cycles;
     real         measured;
+    logic [6:0]  unmapped[9];
 
     if (bist_done !== 1'b0 || bist_fail !== 1'b0)
       fail("bist_done or bist_fail high after reset");
     reg_expect(ADDR_BIST_RESULT, 16'h0000, 16'hFFFF, "before BIST");
+
+    // unmapped addresses and read-only registers
+    unmapped = '{7'h0A, 7'h0F, 7'h1C, 7'h1F, 7'h3C, 7'h4F, 7'h5C, 7'h60, 7'h7F};
+    foreach (unmapped[k])
+      reg_write(unmapped[k], 16'hFFFF);
+    reg_write(ADDR_ID, 16'h0000);
+    reg_write(ADDR_CAPABILITY, 16'hFFFF);
+    reg_write(ADDR_BIST_RESULT, 16'hFFFF);
+    foreach (unmapped[k])
+      reg_expect(unmapped[k], 16'h0000, 16'hFFFF, "unmapped address");
+    reg_expect(ADDR_ID, 16'h5048, 16'hFFFF, "ID after a write");
+    reg_expect(ADDR_CAPABILITY, capability, 16'hFFFF, "CAPABILITY after a write");
+    reg_expect(ADDR_BIST_RESULT, 16'h0000, 16'hFFFF, "BIST_RESULT after a write");
+    reg_expect(ADDR_MAX_UPDATE, 16'h0000, 16'hFFFF, "MAX_UPDATE_CYCLES after reset");
+    reg_expect(ADDR_LAST_UPDATE, 16'h0000, 16'hFFFF, "LAST_UPDATE_CYCLES after reset");
+
+    // The core cannot answer while its clock stands, so the slave loads 0 at the 16th edge. The clock stops only
+    // once the read before has dropped its ready flag, which takes a few core cycles after spi_cs_n rises.
+    reg_expect(ADDR_ID, 16'h5048, 16'hFFFF, "read before clk_core stops");
+    repeat (8) @(posedge clk_core);
+    core_stopped = 1'b1;
+    reg_expect(ADDR_ID, 16'h0000, 16'hFFFF, "read with clk_core stopped");
+    core_stopped = 1'b0;
+    repeat (4) @(posedge clk_core);
+    reg_expect(ADDR_ID, 16'h5048, 16'hFFFF, "read after clk_core restarted");
+
     reg_write(ADDR_CONTROL, 16'h0004);
 
     // every MOD and FF_TABLE entry takes a value of its own, kept through the passes
@@ -879,6 +918,43 @@ module pipirima_tb;
     for (int k = 0; k < 16; k++)
       reg_expect(ADDR_FF_TABLE + 7'(k), 16'h8421 ^ 16'(k * 16'h1111), 16'hFFFF, "FF_TABLE after BIST");
     set_figure("bist_cycles", real'(first_cycles));
+
+    // Fail bits left over from test_mode. It is raised right after the pass starts and holds every macro enable
+    // low, so no read returns the expected word and every collar sets its fail bit.
+    fail_allowed = 1'b1;
+    open_bist_window = open_window();
+    fork
+      pulse_bist_start();
+    join_none
+    wait_pass_start("pass in test_mode");
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_bist_done("pass in test_mode");
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk_link);
+    if (bist_fail !== 1'b1 || bist_done !== 1'b1)
+      fail($sformatf("after a pass in test_mode: bist_done %b bist_fail %b, so no fail bit is left to clear",
+                     bist_done, bist_fail));
+    reg_expect(ADDR_BIST_RESULT, 16'h81FF, 16'hFFFF, "after a pass in test_mode");
+    reg_expect(ADDR_BIST_CYCLES, first_cycles, 16'hFFFF, "after a pass in test_mode");
+
+    // the next pass clears them at its start and reports every macro good
+    open_bist_window = open_window();
+    fork
+      pulse_bist_start();
+    join_none
+    wait_pass_start("pass after test_mode");
+    repeat (8) @(posedge clk_core);
+    if (bist_fail !== 1'b0)
+      fail("bist_fail still high 8 core cycles after the pass started");
+    fail_allowed = 1'b0;
+    reg_expect(ADDR_BIST_RESULT, 16'h4000, 16'hC1FF, "early in the pass after test_mode");
+    wait_bist_done("pass after test_mode");
+    @(negedge clk_link);
+    if (bist_fail !== 1'b0)
+      fail("bist_fail high after the pass that followed test_mode");
+    reg_expect(ADDR_BIST_RESULT, 16'h8000, 16'hFFFF, "after the pass that followed test_mode");
 
     // chip reset after a pass: the result, the status and every register return to their reset values
     chip_reset(20);
@@ -947,6 +1023,18 @@ module pipirima_tb;
   // Entered after traffic, so the transmit FIFO has moved its pointers. A reset while both clocks stand must
   // still clear every flop of the link side, which then has nothing to send.
   task automatic run_test_mode(logic [15:0] capability);
+    logic [15:0] longest;
+    logic [15:0] latest;
+
+    // a write clears MAX_UPDATE_CYCLES alone
+    reg_read(ADDR_MAX_UPDATE, longest);
+    reg_read(ADDR_LAST_UPDATE, latest);
+    if (latest == 16'h0000 || longest < latest)
+      fail($sformatf("after the block: MAX_UPDATE_CYCLES %0d, LAST_UPDATE_CYCLES %0d", longest, latest));
+    reg_write(ADDR_MAX_UPDATE, 16'h5A5A);
+    reg_expect(ADDR_MAX_UPDATE, 16'h0000, 16'hFFFF, "MAX_UPDATE_CYCLES after a write");
+    reg_expect(ADDR_LAST_UPDATE, latest, 16'hFFFF, "LAST_UPDATE_CYCLES after a write to MAX_UPDATE_CYCLES");
+
     // reset with both clocks stopped
     core_stopped = 1'b1;
     link_stopped = 1'b1;
@@ -1055,7 +1143,7 @@ module pipirima_tb;
     @(posedge clk_link);
 
     if (test_name == "bist")
-      run_bist();
+      run_bist(capability);
     else begin
       run_script({case_path, "stimulus.txt"});
       repeat (100) @(posedge clk_link);
@@ -1064,7 +1152,7 @@ module pipirima_tb;
         run_test_mode(capability);
       if (test_name == "workload" && !figure_value.exists("update_cycles")) begin
         logic [15:0] longest;
-        reg_read(7'h06, longest);
+        reg_read(ADDR_MAX_UPDATE, longest);
         set_figure("update_cycles", real'(longest));
       end
     end
