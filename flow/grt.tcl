@@ -6,15 +6,8 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ROUTING LAYERS
-# Signals stay on Metal2 to Metal5, below the TopMetal grid. Metal2 is crowded by the cells' pins and the
-# macros' pin edges, so it gets the largest adjustment.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source [file join [file dirname [info script]] layers.tcl]
+set_signal_layers
 
 # GLOBAL ROUTE
 set congestion $::env(FLOW_DIR)/5_1_grt_congestion.rpt
@@ -22,10 +15,10 @@ pin_access
 global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion
 
 # REPAIR ON ROUTED WIRES
-# The placement estimate misses some long nets by a wide margin, where a nor2_1 then drives 0.25 pF of routed
-# wire with a 3 ns slew, still inside the kit's limit. The repair is therefore held to a 1 ns slew, which
-# buffers those nets. The limit is the flow's own and stays out of the constraints. Slew and capacitance are
-# mended first, then setup and hold, each followed by legalization and a reroute of the nets it moved.
+# Some routed nets are far longer than their placement estimate, and a nor2_1 then drives 0.25 pF with a 3 ns
+# slew, still inside the kit's limit. The repair is therefore held to a 1 ns slew, which buffers those nets.
+# The limit is the flow's own and stays out of the constraints. Slew and capacitance are mended first, then
+# setup and hold, each followed by legalization and a reroute of the nets it moved.
 estimate_parasitics -global_routing
 set_max_transition 1.0 [current_design]
 repair_design

@@ -4,8 +4,8 @@ load_stage 5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] layers.tcl]
+set_signal_layers
 
 # FILL CELLS
 # Only the plain fillers are used, because the kit's decap cells break M1.b beside some cells.
