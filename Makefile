@@ -10,7 +10,7 @@ SIGNOFF = signoff run signoff/pipirima.toml
 
 .PHONY: all check bench early floorplan-check signoff
 
-all: place
+all: gds handoff
 
 # CHECKS THAT CI RUNS
 check: bench global-place early floorplan-check
@@ -24,5 +24,43 @@ early: global-place
 	$(SIGNOFF) --early $(FLOW_DIR)/4_1_global_place.odb --out $(EARLY_OUT)
 
 # FULL SIGN-OFF
-signoff:
-	$(SIGNOFF) --out build/signoff/pipirima
+# Every check in every mode and corner, then power and IR again in BIST activity, then the project's own checks.
+# Each part runs whatever the one before it gave, and the target fails if any of them failed.
+signoff: gds handoff
+	status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) --only power,ir -D activity=bist -D activity_mode=bist --out $(SIGNOFF_OUT)-bist || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure, on the final database and the sign-off run's output.
+# make -k own-checks gives every verdict in one pass.
+FINAL_ODB = $(FLOW_DIR)/6_final.odb
+SIGNOFF_OUT ?= build/signoff/pipirima
+OWN_CHECKS = own-floorplan own-macro-paths own-em own-scan own-scan-shift own-xprop
+
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+
+own-floorplan:
+	$(MAKE) --no-print-directory floorplan-check CHECK_ODB=$(FINAL_ODB)
+
+own-macro-paths: | $(SRAM_VIEWS)
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -exit -no_init -threads 4 scripts/check_macro_paths.tcl
+
+# IR in BIST activity comes from the second sign-off run, so its currents are judged too.
+own-em:
+	python3 scripts/check_em.py $(SIGNOFF_OUT) $(SIGNOFF_OUT)-bist
+
+own-scan:
+	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init scripts/check_scan.tcl
+
+# The chain list is written at stitching, and later stages keep the chains.
+own-scan-shift:
+	SCAN_CHAINS=$(FLOW_DIR)/4_scan.chains SCAN_WORK=build/own-checks/scan \
+	  scripts/scan_shift_sim.sh $(FINAL_ODB)
+
+own-xprop:
+	XPROP_WORK=build/own-checks/xprop scripts/xprop_sim.sh $(FINAL_ODB)

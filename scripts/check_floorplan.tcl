@@ -148,34 +148,94 @@ foreach layer_name $keepout_layers {
   }
   judge $blocked keepout_obstruction "$layer_name routing obstruction over the keep-out"
 }
+
+# ROUTED SHAPES
+# Wires, vias, special wires, fill and pins are read in one pass, for the keep-out and for the signal layers.
+# A via counts on both of its metals, so a TopVia1 landing in the keep-out is caught on Metal5.
+set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set layer_info {}
+foreach layer [$tech getLayers] {
+  dict set layer_info $layer [list [$layer getName] [$layer getRoutingLevel]]
+}
 set shapes {}
+set high_signals {}
+set shape_count 0
+
+proc note_shape {owner signal box layers} {
+  incr ::shape_count
+  set inside 0
+  set high 0
+  foreach layer $layers {
+    lassign [dict get $::layer_info $layer] name level
+    if {!$inside && $name in $::keepout_layers && [overlaps $box {*}$::keepout]} {
+      lappend ::shapes $owner/$name
+      set inside 1
+    }
+    if {$signal && !$high && $level > $::top_level} {
+      lappend ::high_signals $owner/$name
+      set high 1
+    }
+  }
+}
+
+proc via_layers {via} {
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+
+# The Tcl interface has no iterator over a wire's shapes, so they are read path by path.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
+  set name [$net getName]
+  set signal [expr {[$net getSigType] ni {POWER GROUND}}]
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {![overlaps $shape {*}$keepout]} {
-        continue
-      }
       if {[$shape isVia]} {
         set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
-        set layer [[$via getBottomLayer] getName]
+        note_shape $name $signal $shape [via_layers $via]
       } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer in $keepout_layers} {
-        lappend shapes "[$net getName]/$layer"
+        note_shape $name $signal $shape [list [$shape getTechLayer]]
       }
     }
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] in $keepout_layers && [overlaps $shape {*}$keepout]} {
-        lappend shapes "[$net getName]/[[$shape getTechLayer] getName]"
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          note_shape $name $signal $shape [via_layers $via]
+        } else {
+          note_shape $name $signal $shape [list [$shape getTechLayer]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        note_shape [$bterm getName] $signal $box [list [$box getTechLayer]]
+      }
+    }
+  }
+
+  # Guides are not drawn, but above Metal5 they show where a signal would be routed.
+  if {$signal} {
+    foreach guide [$net getGuides] {
+      if {[lindex [dict get $layer_info [$guide getLayer]] 1] > $top_level} {
+        lappend high_signals $name/guide
       }
     }
   }
 }
-judge [expr {[llength $shapes] == 0}] keepout_shapes "[llength $shapes] shapes on $keepout_layers inside [lrange $shapes 0 4]"
+foreach fill [$block getFills] {
+  note_shape fill 0 [$fill getRect] [list [$fill getTechLayer]]
+}
+judge [expr {[llength $shapes] == 0}] keepout_shapes \
+  "[llength $shapes] of $shape_count shapes on $keepout_layers inside [lrange $shapes 0 4]"
 
 # MACROS
 set macros {}
@@ -207,6 +267,10 @@ foreach column {west east} {
     judge $stacked macro_order "$role from y [um [$box yMin]] to [um [$box yMax]], above the last by its band"
     set previous_top [expr {[$box yMax]}]
 
+    set orient [$inst getOrient]
+    judge [expr {$orient in {R0 MX MY R180} && [$box getDX] > [$box getDY]}] macro_orientation \
+      "$role $orient, [um [$box getDX]] x [um [$box getDY]] um, horizontal"
+
     # Every signal pin lies on the edge that faces north into the band above.
     set low_y [$box yMax]
     foreach pin [$inst getITerms] {
@@ -235,37 +299,13 @@ for {set i 0} {$i < [llength $macro_list]} {incr i} {
 }
 
 # ROUTING LAYERS
-set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 set bottom_level [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set flow_bottom [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 set flow_top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 judge [expr {$flow_bottom >= $bottom_level && $flow_top <= $top_level}] routing_layers \
   "flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), allowed [join $signal_layers { to }]"
-set high_signals {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-          lappend high_signals "[$bterm getName]/[[$box getTechLayer] getName]"
-        }
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend high_signals "[$net getName]/[[$shape getTechLayer] getName]"
-      }
-    }
-  }
-}
 judge [expr {[llength $high_signals] == 0}] signal_layers \
-  "[llength $high_signals] signal pins or wires above [lindex $signal_layers 1] [lrange $high_signals 0 4]"
+  "[llength $high_signals] signal pins, wires, vias or guides above [lindex $signal_layers 1] [lrange $high_signals 0 4]"
 
 if {$failures > 0} {
   puts "FLOORPLAN FAIL: $failures items on [file tail $::env(CHECK_ODB)]"
