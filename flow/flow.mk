@@ -20,8 +20,11 @@ GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/3_pdn.sha flow/global_place.tcl
 PLACE_INPUTS = $(FLOW_DIR)/4_1_global_place.sha flow/place.tcl
 SCAN_INPUTS = $(FLOW_DIR)/4_place.sha flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_DIR)/4_scan.sha flow/cts.tcl
-GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/grt.tcl
-ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl
+GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/grt.tcl flow/layers.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl flow/layers.tcl
+FINAL_INPUTS = $(FLOW_DIR)/5_2_route.sha flow/final.tcl
+GDS_INPUTS = $(FLOW_DIR)/6_final.sha flow/gds.tcl flow/stream.py flow/fill.py flow/outline.tcl
+HANDOFF_INPUTS = $(FLOW_DIR)/6_gds.sha flow/handoff.tcl flow/handoff_corner.tcl $(wildcard constraints/*.sdc)
 
 define update_hash
 	@mkdir -p $(FLOW_DIR)
@@ -29,7 +32,8 @@ define update_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1:.sha=)) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global-place place scan cts grt route floorplan-check picture layout-picture
+.PHONY: FORCE synth floorplan pdn global-place place scan cts grt route final gds handoff floorplan-check picture \
+        layout-picture
 FORCE:
 
 $(FLOW_DIR)/1_synth.sha: FORCE
@@ -50,6 +54,12 @@ $(FLOW_DIR)/5_1_grt.sha: $(FLOW_DIR)/5_cts.sha FORCE
 	$(call update_hash,$@,$(GRT_INPUTS))
 $(FLOW_DIR)/5_2_route.sha: $(FLOW_DIR)/5_1_grt.sha FORCE
 	$(call update_hash,$@,$(ROUTE_INPUTS))
+$(FLOW_DIR)/6_final.sha: $(FLOW_DIR)/5_2_route.sha FORCE
+	$(call update_hash,$@,$(FINAL_INPUTS))
+$(FLOW_DIR)/6_gds.sha: $(FLOW_DIR)/6_final.sha FORCE
+	$(call update_hash,$@,$(GDS_INPUTS))
+$(FLOW_DIR)/7_handoff.sha: $(FLOW_DIR)/6_gds.sha FORCE
+	$(call update_hash,$@,$(HANDOFF_INPUTS))
 
 # MACRO LIBERTY
 # The kit's views give A_DOUT a capacitance limit of 6.4e-14 in picofarads, which stops the resizer (RSZ-0169).
@@ -86,6 +96,18 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha | $(FLOW_DIR)/5_cts.odb $(SRAM_
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/grt.tcl) RUN_LOG_NAME_STEM=5_1_grt
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.sha | $(FLOW_DIR)/5_1_grt.odb $(SRAM_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route.tcl) RUN_LOG_NAME_STEM=5_2_route
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha | $(FLOW_DIR)/5_2_route.odb $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_final
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.sha | $(FLOW_DIR)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/gds.tcl) RUN_LOG_NAME_STEM=6_gds
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own.
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+$(FLOW_DIR)/handoff/pipirima.spef: $(FLOW_DIR)/7_handoff.sha | $(FLOW_DIR)/6_final.gds $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff
+	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) \
+	  RUN_LOG_NAME_STEM=7_handoff_$(corner) HANDOFF_CORNER=$(corner) &&) true
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -96,11 +118,14 @@ scan: $(FLOW_DIR)/4_scan.odb
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+handoff: $(FLOW_DIR)/handoff/pipirima.spef
 
 # FLOORPLAN CHECK
 # CI checks the global placement, and CHECK_ODB can name any later database.
 CHECK_ODB ?= $(FLOW_DIR)/4_1_global_place.odb
-floorplan-check: $(filter $(FLOW_DIR)/4_1_global_place.odb $(FLOW_DIR)/4_place.odb,$(CHECK_ODB))
+floorplan-check: $(filter $(FLOW_DIR)/4_1_global_place.odb $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/6_final.odb,$(CHECK_ODB))
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(abspath $(CHECK_ODB))
 

@@ -4,6 +4,8 @@ patience = 6
 
 [vars]
 layout = "build/flow/6_final"  # -D layout=... checks crossings and structure on an earlier database
+activity = "workload"          # -D activity=bist judges power and IR in BIST activity
+activity_mode = "func"         # with -D activity_mode=bist for that run
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/pipirima/base/1_2_yosys.v"
@@ -127,4 +129,5 @@ reason = "Lock-up latches between clock trees on the scan chains. They are open 
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=$activity"
+mode = "$activity_mode"

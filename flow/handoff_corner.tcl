@@ -1,0 +1,33 @@
+set flow_dir $::env(FLOW_DIR)
+set handoff_dir $flow_dir/handoff
+set design $::env(DESIGN_NAME)
+set corner $::env(HANDOFF_CORNER)
+
+# CORNER
+# Each view is written in a session of its own. With several corners loaded, the fast view takes the slow
+# corner's clock-to-output.
+switch $corner {
+  slow_1p08V_125C {
+    set libs $::env(SLOW_LIB_FILES)
+  }
+  typ_1p20V_25C {
+    set libs $::env(TYP_LIB_FILES)
+  }
+  fast_1p32V_m40C {
+    set libs $::env(FAST_LIB_FILES)
+  }
+  default {
+    error "no hand-off corner $corner"
+  }
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+
+read_db $flow_dir/6_final.odb
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $handoff_dir/$design.spef
+
+# TIMING MODEL
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
