@@ -60,7 +60,7 @@ module corr_unit (
 
   // CONSTANTS
   localparam int          READ_DEPTH = 3;      // read words granted and not yet used
-  localparam int          WRITE_DEPTH = 2;     // merged values waiting for the u_corr port
+  localparam int          WRITE_DEPTH = 3;     // merged values waiting for the u_corr port
   localparam logic [31:0] PROBE_BITS = 32'hE4B1_3C96;
   localparam logic [1:0]  SRC_RING = 2'd0;
   localparam logic [1:0]  SRC_COEF = 2'd1;
@@ -1113,6 +1113,8 @@ module corr_unit (
   logic [1:0]  op_term;
   logic signed [17:0] op_a_re;
   logic signed [15:0] op_a_im;
+  logic signed [17:0] op_mul2_a;  // a_re when split, else a_im
+  logic signed [15:0] op_mul3_a;  // a_im when split, else a_re
   logic signed [13:0] op_b1;
   logic signed [13:0] op_b2;
   logic signed [13:0] op_b3;
@@ -1182,6 +1184,8 @@ module corr_unit (
     op_term <= prog_term;
     op_a_re <= next_a_re;
     op_a_im <= next_a_im;
+    op_mul2_a <= next_split ? next_a_re : 18'($signed(next_a_im));
+    op_mul3_a <= next_split ? next_a_im : next_a_re[15:0];
     op_b1 <= next_split ? {1'b0, next_y1[12:0]} : sym_b_re;
     op_b2 <= next_split ? {next_y1[25], next_y1[25:13]} : sym_b_im_negated;
     op_b3 <= next_split ? {1'b0, next_y2[12:0]} : sym_b_im;
@@ -1191,47 +1195,92 @@ module corr_unit (
   // MULTIPLIERS
   // A complex product takes all four multipliers. A split operation forms
   // a_re (b1 + b2 2^13) and a_im (b3 + b4 2^13), for squares and scalings.
-  logic signed [17:0] mul2_a;
-  logic signed [15:0] mul3_a;
-  logic        pr_split;
+  // The operand multiplexers sit ahead of the operand registers, and each
+  // multiply is cut at bit 7 of b into two partial products, registered and
+  // summed in the next stage, so that neither stage holds a full multiply.
+  logic        mid_valid;
+  logic        mid_split;
+  logic [2:0]  mid_target;
+  logic        mid_first_re;
+  logic        mid_first_im;
+  logic        mid_round;
+  logic [2:0]  mid_mark;
+  logic [1:0]  mid_term;
+  logic signed [24:0] low1;     // a b[6:0]
+  logic signed [24:0] high1;    // a b[13:7]
+  logic signed [24:0] low2;
+  logic signed [24:0] high2;
+  logic signed [22:0] low3;
+  logic signed [22:0] high3;
+  logic signed [22:0] low4;
+  logic signed [22:0] high4;
+  logic signed [31:0] product2;
+  logic signed [29:0] product4;
   logic [2:0]  pr_target;
   logic        pr_first_re;
   logic        pr_first_im;
   logic        pr_round;
   logic [1:0]  pr_term;
   logic signed [31:0] product1;
-  logic signed [31:0] product2;
+  logic signed [41:0] part2;
   logic signed [29:0] product3;
-  logic signed [29:0] product4;
+  logic signed [37:0] part4;
 
-  assign mul2_a = op_split ? op_a_re : 18'(op_a_im);
-  assign mul3_a = op_split ? op_a_im : $signed(op_a_re[15:0]);
+  // Partial products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_valid <= 1'b0;
+    end else begin
+      mid_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mid_split <= op_split;
+    mid_target <= op_target;
+    mid_first_re <= op_first_re;
+    mid_first_im <= op_first_im;
+    mid_round <= op_round;
+    mid_mark <= op_mark;
+    mid_term <= op_term;
+    low1 <= op_a_re * $signed({1'b0, op_b1[6:0]});
+    high1 <= op_a_re * $signed(op_b1[13:7]);
+    low2 <= op_mul2_a * $signed({1'b0, op_b2[6:0]});
+    high2 <= op_mul2_a * $signed(op_b2[13:7]);
+    low3 <= op_mul3_a * $signed({1'b0, op_b3[6:0]});
+    high3 <= op_mul3_a * $signed(op_b3[13:7]);
+    low4 <= op_a_im * $signed({1'b0, op_b4[6:0]});
+    high4 <= op_a_im * $signed(op_b4[13:7]);
+  end
+
+  // Sums and alignment
+  // The split shift of b2 and b4 by 13 bits is applied here rather than in
+  // the accumulator, whose adder is the longer path.
+  assign product2 = $signed({high2, 7'd0}) + 32'(low2);
+  assign product4 = $signed({high4, 7'd0}) + 30'(low4);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pr_valid <= 1'b0;
     end else begin
-      pr_valid <= op_valid;
+      pr_valid <= mid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    pr_split <= op_split;
-    pr_target <= op_target;
-    pr_first_re <= op_first_re;
-    pr_first_im <= op_first_im;
-    pr_round <= op_round;
-    pr_mark <= op_mark;
-    pr_term <= op_term;
-    product1 <= op_a_re * op_b1;
-    product2 <= mul2_a * op_b2;
-    product3 <= mul3_a * op_b3;
-    product4 <= op_a_im * op_b4;
+    pr_target <= mid_target;
+    pr_first_re <= mid_first_re;
+    pr_first_im <= mid_first_im;
+    pr_round <= mid_round;
+    pr_mark <= mid_mark;
+    pr_term <= mid_term;
+    product1 <= $signed({high1, 7'd0}) + 32'(low1);
+    part2 <= mid_split ? {product2[28:0], 13'd0} : 42'(product2);
+    product3 <= $signed({high3, 7'd0}) + 30'(low3);
+    part4 <= mid_split ? {product4[24:0], 13'd0} : 38'(product4);
   end
 
   // ACCUMULATE
-  logic signed [41:0] part2;
-  logic signed [37:0] part4;
   logic signed [41:0] base_re;
   logic signed [37:0] base_im;
   logic signed [41:0] sum_re;
@@ -1242,9 +1291,6 @@ module corr_unit (
   logic        acc1_clk;
   logic        raw_clk;
   logic        scaled_clk;
-
-  assign part2 = pr_split ? {product2[28:0], 13'd0} : 42'(product2);
-  assign part4 = pr_split ? {product4[24:0], 13'd0} : 38'(product4);
 
   always_comb begin
     case (pr_target)
@@ -1416,10 +1462,13 @@ module corr_unit (
   end
 
   // WRITE QUEUE
+  // A scaling holds a credit for seven cycles, from its issue to the granted
+  // write. Three entries let the shift recursion issue one scaling every
+  // three cycles without waiting.
   logic        queue_push;
   logic        queue_pop;
-  logic        queue_wr;
-  logic        queue_rd;
+  logic [1:0]  queue_wr;
+  logic [1:0]  queue_rd;
   logic [1:0]  queue_count;
   logic [1:0]  queue_count_next;
   logic [WRITE_DEPTH-1:0][31:0] queue_data;
@@ -1438,14 +1487,14 @@ module corr_unit (
 
     clock_gate u_re_gate (
       .clk(clk),
-      .enable(merge_valid && (queue_wr == 1'(w))),
+      .enable(merge_valid && (queue_wr == 2'(w))),
       .test_enable(scan_en),
       .gclk(re_clk)
     );
 
     clock_gate u_im_gate (
       .clk(clk),
-      .enable(merge_second && (queue_wr == 1'(w))),
+      .enable(merge_second && (queue_wr == 2'(w))),
       .test_enable(scan_en),
       .gclk(im_clk)
     );
@@ -1463,16 +1512,16 @@ module corr_unit (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_wr <= 1'b0;
-      queue_rd <= 1'b0;
+      queue_wr <= 2'd0;
+      queue_rd <= 2'd0;
       queue_count <= 2'd0;
       outstanding <= 2'd0;
     end else begin
       if (queue_push) begin
-        queue_wr <= !queue_wr;
+        queue_wr <= (queue_wr == 2'(WRITE_DEPTH - 1)) ? 2'd0 : queue_wr + 2'd1;
       end
       if (queue_pop) begin
-        queue_rd <= !queue_rd;
+        queue_rd <= (queue_rd == 2'(WRITE_DEPTH - 1)) ? 2'd0 : queue_rd + 2'd1;
       end
       queue_count <= queue_count_next;
       outstanding <= outstanding + {1'b0, issue_prog && prog_target == TO_SCALE} - {1'b0, queue_pop};
