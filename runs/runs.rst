@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow through placement on the full RTL is listed here, oldest first. Timing is at the slow corner (1.08 V, 125 C) with the derates of the functional constraints and ideal clocks, from the flow's own reports or from its saved databases read again. Hold is given at the fast and the slow corner. None of these runs reached the clock tree or routing, so there is no DRC count, and overflow is that of a trial global route where one was made.
+Every run of the flow on the full RTL is listed here, oldest first. Up to placement, timing is at the slow corner (1.08 V, 125 C) with the derates of the functional constraints and ideal clocks, from the flow's own reports or from its saved databases read again. From the clock tree on, clocks are propagated and the figures come from the stage's own report, on placement parasitics after the tree and on the router's parasitics after global route. Hold is given at the fast and the slow corner, or at the worse of the two where the report gives one figure. No run has yet been extracted or timed by the sign-off command.
 
 Logic cells are the cells after synthesis without macros, pads and ABC's buffers. Cell area is that of the standard cells in the database at the stage reached (for a synthesis, including ABC's buffers), and utilization counts cells and macros over the core, as the floorplan check does.
 
@@ -197,6 +197,51 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 49.3%
      - 94,897
 
+   * - pilot, clock tree (``build/flow_x``)
+     - ``4b7f38e``
+     - clock tree, repair
+     - -0.032
+     - -0.092
+     - +0.148
+     - not routed
+     - not run
+     - 2.174
+     - 54.6%
+     - 94,897
+   * - pilot, global route 1
+     - ``4b7f38e``
+     - global route, setup repair stopped
+     - -0.752
+     - not kept
+     - not read
+     - 0
+     - not run
+     - not read
+     -
+     - 94,897
+   * - pilot, global route 3
+     - ``4b7f38e``
+     - global route, repair, antennas
+     - -1.058
+     - -32.16
+     - -0.008
+     - 0
+     - not run
+     - 2.208
+     - 55%
+     - 94,897
+   * - routability-driven placement (``build/flow_y``)
+     - ``4b7f38e``
+     - clock tree, repair stopped
+     - -1.126 before repair
+     - -139.2 before repair
+     - not read
+     - not routed
+     - not run
+     - not read
+     -
+     - 94,897
+
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
 Records
@@ -209,6 +254,7 @@ Records
 - Placements 1 to 4 (``05_placement.rst``).
 - Setup repair at placement, with the global placement trials (``06_setup_repair.rst``).
 - Run time of the CI flow (``07_ci_flow.rst``).
+- Clock tree and global route in the pilot folder, and the correlation unit's one-stage multipliers (``08_tree_and_global_route.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows placement 6 after the setup repair (RTL ``4b7f38e``, setup WNS +0.139 ns). ``make layout-picture`` writes it from ``build/flow/4_place.odb``.
