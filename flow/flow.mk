@@ -130,11 +130,11 @@ floorplan-check: $(filter $(FLOW_DIR)/4_1_global_place.odb $(FLOW_DIR)/4_place.o
 	  CHECK_ODB=$(abspath $(CHECK_ODB))
 
 # PICTURE
-$(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture.py
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/picture.tcl) RUN_LOG_NAME_STEM=4_place_picture
-	FLOW_DIR=$(abspath $(FLOW_DIR)) PICTURE_SOURCE=$(FLOW_DIR)/4_place.odb $(PYTHON_EXE) flow/picture.py
-picture: $(FLOW_DIR)/4_place.png
+# The routed layout is drawn from the DEF that the final stage writes.
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.py
+	FLOW_DIR=$(abspath $(FLOW_DIR)) PICTURE_SOURCE=$(FLOW_DIR)/6_final.def PICTURE_STAGE=6_final $(PYTHON_EXE) flow/picture.py
+picture: $(FLOW_DIR)/6_final.png
 
 # The README's picture is committed, so it is written only on request.
-layout-picture: $(FLOW_DIR)/4_place.png
+layout-picture: $(FLOW_DIR)/6_final.png
 	cp $< doc/layout.png

@@ -7,7 +7,8 @@ import klayout.lay as lay
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
 flow_dir = os.environ["FLOW_DIR"]
-picture = os.path.join(flow_dir, "4_place.png")
+stage = os.environ.get("PICTURE_STAGE", "6_final")
+picture = os.path.join(flow_dir, stage + ".png")
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [
@@ -18,7 +19,7 @@ options.lefdef_config.lef_files = [
 options.lefdef_config.macro_resolution_mode = 1
 
 view = lay.LayoutView()
-view.load_layout(os.path.join(flow_dir, "4_place.def"), options, True)
+view.load_layout(os.path.join(flow_dir, stage + ".def"), options, True)
 view.set_config("text-visible", "false")
 view.max_hier()
 

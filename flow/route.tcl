@@ -17,11 +17,18 @@ global_connect
 set route_arguments [list -output_drc $::env(FLOW_DIR)/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
 
+save_stage 5_2_route_first.odb
+
 # ANTENNAS
-# Each repair puts diodes on the routed wires and routes again, at most three times.
+# Each repair puts diodes on the routed wires and routes again, at most three times. The fillers leave no room
+# for a diode, so they come out for the repair and go back before the router runs.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
+  remove_fillers
   repair_antennas sg13g2_antennanp
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
   detailed_route {*}$route_arguments
   incr rounds
 }
