@@ -54,3 +54,45 @@ A second route with only the slew limit spent 25 minutes in ``repair_design``, w
 The worst paths are the correlation unit's multipliers (``product2``, ``product3``, ``product4`` and ``acc1_re``). An operand mux and an 18 x 14 multiply share one cycle there, against the two pipeline stages of the timing plan. They met by 0.03 ns on placement estimates and lose about 1.2 ns on routed wires. A patch that gives them two stages passes every bench run (``update_cycles`` 9,612 against 9,589), and it is the RTL change that this run calls for.
 
 A routability-driven global placement (in ``build/flow_y``) was tried beside the third route. Its inflation was 2.7% of the cell area, and setup before the tree's repair started at -1.126 ns against -0.795 ns. We stopped it at the tree and kept the timing-driven placement.
+
+Detailed route
+--------------
+
+The pilot's detailed route of global route 3 (RTL ``4b7f38e``) took 64 minutes on eight threads and ended clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 7114003 um.
+   Total number of vias = 907727.
+   [INFO ANT-0002] Found 33 net violations.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The first antenna repair then failed to legalize its diodes, because the fillers placed before routing left no room, and the stage had saved nothing. ``route.tcl`` now saves the first routed database, and each antenna round takes the fillers out, adds the diodes, fills again and routes. The pilot's route was started again with that script.
+
+Clean checkout on the pipelined correlation unit
+------------------------------------------------
+
+A clean checkout of ``3f7f5d6`` (the correlation unit's multipliers in two stages) ran from synthesis through global route at eight threads. The clone was brought to ``fc58c30`` before it reached detailed route, and no stage input before it changed between the two.
+
+.. list-table:: Clean checkout against the pilot
+   :header-rows: 1
+
+   * - figure
+     - pilot (``4b7f38e``)
+     - clean (``3f7f5d6``)
+   * - scan flops, chains
+     - 13,901, 1,737 to 1,738
+     - 14,190, 1,773 to 1,774 (0.06% apart, 14 lock-up latches)
+   * - after the tree: setup WNS, hold WNS (ns)
+     - -0.032, +0.148
+     - +0.030, +0.141
+   * - hold buffers at the tree
+     - 4,416
+     - 7,858
+   * - global route: setup before repair (ns, endpoints)
+     - -1.221, 1,516
+     - -1.025, 1,407
+   * - global route: setup after repair (ns, endpoints, TNS)
+     - -0.860, 54, -12.0
+     - -0.136, 30, -1.2
+
+The correlation unit's multipliers no longer appear among the worst paths. What remains is in the solver lanes (``u_lane/low_1``) and the correlation unit's operand registers (``op_b1``), whose path now carries the operand mux. The clean build needed 7,858 hold buffers at the tree against the pilot's 4,416 although its cell area came out lower (3.515 against 3.525 mm2 with macros). We have not found why.

@@ -242,6 +242,40 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      -
      - 94,897
 
+   * - pilot, detailed route 1
+     - ``4b7f38e``
+     - detailed route, antenna repair failed (DPL-0036)
+     - not timed
+     -
+     -
+     - 0
+     - 0 (router)
+     - 2.208
+     - 55.2%
+     - 94,897
+   * - clean checkout, clock tree
+     - ``3f7f5d6``
+     - clock tree, repair
+     - +0.030
+     - 0
+     - +0.141
+     - not routed
+     - not run
+     - 2.164
+     - 54%
+     - not read
+   * - clean checkout, global route
+     - ``3f7f5d6``
+     - global route, setup repair (hold repair running)
+     - -0.136
+     - -1.2
+     - not read
+     - 0
+     - not run
+     - not read
+     -
+     - not read
+
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
 Records
