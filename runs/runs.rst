@@ -289,6 +289,7 @@ Records
 - Setup repair at placement, with the global placement trials (``06_setup_repair.rst``).
 - Run time of the CI flow (``07_ci_flow.rst``).
 - Clock tree and global route in the pilot folder, and the correlation unit's one-stage multipliers (``08_tree_and_global_route.rst``).
+- Stream, seal ring, fill and DRC on a trial database (``09_gds_trial.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows placement 6 after the setup repair (RTL ``4b7f38e``, setup WNS +0.139 ns). ``make layout-picture`` writes it from ``build/flow/4_place.odb``.
