@@ -266,14 +266,14 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - not read
    * - clean checkout, global route
      - ``3f7f5d6``
-     - global route, setup repair (hold repair running)
-     - -0.136
-     - -1.2
-     - not read
+     - global route, repair, antennas
+     - -0.635
+     - -42.4
+     - -0.004
      - 0
      - not run
-     - not read
-     -
+     - 2.197
+     - 55%
      - not read
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
