@@ -98,4 +98,4 @@ A clean checkout of ``3f7f5d6`` (the correlation unit's multipliers in two stage
      - -1.058, -32.2, -0.008
      - -0.635, -42.4, -0.004
 
-The correlation unit's multipliers no longer appear among the worst paths. After the setup repair what remained was in the solver lanes (``u_lane/low_1``) and the correlation unit's operand registers (``op_b1``), whose path now carries the operand mux. The hold repair (258 endpoints) and its legalization then cost 0.5 ns at the scheduler's clock-gate enables (``g_queue[4].u_entry_gate``, -0.635 ns), which the stage does not repair again. A setup pass after the hold repair, as the tree stage has, is the next change to ``grt.tcl``. The clean build needed 7,858 hold buffers at the tree against the pilot's 4,416 although its cell area came out lower (3.515 against 3.525 mm2 with macros). We have not found why.
+The correlation unit's multipliers no longer appear among the worst paths. After the setup repair what remained was in the solver lanes (``u_lane/low_1``) and the correlation unit's operand registers (``op_b1``), whose path now carries the operand mux. The hold repair (258 endpoints) and its legalization then cost 0.5 ns at the scheduler's clock-gate enables (``g_queue[4].u_entry_gate``, -0.635 ns), which the stage does not repair again. ``grt.tcl`` now follows the hold repair with a setup pass of sizing alone, as the tree stage does (commit ``154d4f4``), which has not yet run. The clean build needed 7,858 hold buffers at the tree against the pilot's 4,416 although its cell area came out lower (3.515 against 3.525 mm2 with macros). We have not found why.
