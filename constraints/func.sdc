@@ -18,14 +18,28 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # SCAN DATA
-# A scan flop takes SCD only while its SCE is high (next state SCE & SCD | !SCE & D), and scan_en holds every
-# SCE low in this mode, so data at SCD is never captured. The kit's setup checks at SCD carry no condition,
-# which times the chains' pad inputs and domain changes as functional paths. Their setup is not checked here,
-# and hold stays checked, so the shift paths get their hold buffers from the functional repair. Scan flops
-# are placed after synthesis, so the synthesized netlist has no SCD pin.
+# Setup at SCD is not checked between flops of one clock, because scan_en holds every SCE low in this mode and
+# SCD is never captured. A chain's step between clocks, through its lock-up latch, keeps the crossing bound below.
+# Hold stays checked, so the shift paths get their hold buffers from the functional repair. The synthesized
+# netlist has no scan flops yet, so the list can be empty.
 set scan_data [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data] > 0} {
-  set_false_path -setup -to $scan_data
+  foreach clock {clk_core clk_link spi_sck} {
+    set_false_path -setup -from [get_clocks $clock] -through $scan_data -to [get_clocks $clock]
+  }
+}
+
+set scan_inputs [get_ports {smp_data[*]}]
+set chain_heads {}
+foreach pin [get_fanout -from $scan_inputs -endpoints_only] {
+  if {[string match */SCD [get_full_name $pin]]} {
+    lappend chain_heads $pin
+  }
+}
+# Setup from the scan inputs to the first SCD of each chain is not checked either, for the same reason. These
+# paths exist only once the chains are stitched, so the exception is made only when they are found.
+if {[llength $chain_heads] > 0} {
+  set_false_path -setup -from $scan_inputs -to $chain_heads
 }
 
 # BOARD
