@@ -32,8 +32,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 extra_rules = false
 
 # MACROS
+# The model wraps the kit's behavioural core, so that a bench run can give one macro a memory fault.
+# Without the fault plusargs it behaves as the kit's functional model.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/sram_fault_model.sv"]
 
 # MODES
 [[mode]]
@@ -132,6 +136,16 @@ reason = "Scan replacement, stitching and lock-up latches come after synthesis. 
 what = "latch"
 names = ["scan_lockup*"]
 reason = "Lock-up latches between clock trees on the scan chains. They are open while the launching clock is low, and their reset is tied high."
+
+# BIST WITH FAULTY MACROS
+# design.json already lists twelve runs, the most that a bench may have.
+[[extra_bench]]
+top = "pipirima_tb"
+files = ["tb/pipirima_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bist_fault +sram_fault=stuck1 +fault_macro=u_corr1 +fault_address=1A5 +fault_bit=37",
+            "+test=bist_fault +sram_fault=transition +fault_macro=u_ring2 +fault_address=1FF +fault_bit=0",
+            "+test=bist_fault +sram_fault=coupling +fault_macro=u_dint0 +fault_address=100 +fault_bit=63"]
 
 # POWER
 [power]

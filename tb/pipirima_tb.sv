@@ -863,6 +863,21 @@ module pipirima_tb;
     repeat (4) @(posedge clk_core);
     reg_expect(ADDR_ID, 16'h5048, 16'hFFFF, "read after clk_core restarted");
 
+    // clk_core stopped 0 to 3 cycles after spi_cs_n rises
+    for (int wait_cycles = 0; wait_cycles < 4; wait_cycles++) begin
+      reg_expect(ADDR_ID, 16'h5048, 16'hFFFF, "read before clk_core stops");
+      repeat (wait_cycles) @(posedge clk_core);
+      core_stopped = 1'b1;
+      reg_expect(ADDR_CAPABILITY, 16'h0000, 16'hFFFF,
+                 $sformatf("first read with clk_core stopped %0d cycles after a read", wait_cycles));
+      #(5000.0);
+      reg_expect(ADDR_CAPABILITY, 16'h0000, 16'hFFFF,
+                 $sformatf("later read with clk_core stopped %0d cycles after a read", wait_cycles));
+      core_stopped = 1'b0;
+      repeat (4) @(posedge clk_core);
+      reg_expect(ADDR_CAPABILITY, capability, 16'hFFFF, "read after clk_core restarted");
+    end
+
     reg_write(ADDR_CONTROL, 16'h0004);
 
     // every MOD and FF_TABLE entry takes a value of its own, kept through the passes
@@ -969,6 +984,40 @@ module pipirima_tb;
       reg_expect(ADDR_MOD + 7'(k), 16'h0001, 16'hFFFF, "MOD after a chip reset");
     for (int k = 0; k < 16; k++)
       reg_expect(ADDR_FF_TABLE + 7'(k), 16'(65536 - 2048 * (k + 1)), 16'hFFFF, "FF_TABLE after a chip reset");
+  endtask
+
+  // BIST WITH A FAULTY MACRO
+  // The macro model takes the fault from the same plusargs, so the pass must report exactly that macro.
+  task automatic run_bist_fault();
+    string       macro_name;
+    string       macro_names[9];
+    int          faulty_index;
+    logic [15:0] expected;
+
+    macro_names = '{"u_ring0", "u_ring1", "u_ring2", "u_corr0", "u_corr1", "u_coef0", "u_coef1", "u_dint0",
+                    "u_dint1"};
+    macro_name = "u_corr1";
+    void'($value$plusargs("fault_macro=%s", macro_name));
+    faulty_index = -1;
+    foreach (macro_names[k])
+      if (macro_names[k] == macro_name)
+        faulty_index = k;
+    if (faulty_index < 0) begin
+      fail($sformatf("no macro named %s", macro_name));
+      return;
+    end
+    expected = 16'h8000 | (16'h0001 << faulty_index);
+
+    fail_allowed = 1'b1;
+    open_bist_window = open_window();
+    bist_start_time = $realtime;
+    pulse_bist_start();
+    wait_bist_done("pass with a faulty macro");
+    repeat (4) @(posedge clk_link);
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1)
+      fail($sformatf("%s faulty: bist_done %b bist_fail %b after the pass", macro_name, bist_done, bist_fail));
+    reg_expect(ADDR_BIST_RESULT, expected, 16'hFFFF, $sformatf("%s faulty", macro_name));
+    reg_expect(ADDR_STATUS, 16'h0020, 16'h003F, $sformatf("%s faulty", macro_name));
   endtask
 
   // RESET EDGE
@@ -1112,7 +1161,7 @@ module pipirima_tb;
     case_path = "tests/cases";
     void'($value$plusargs("cases=%s", case_path));
     case_path = {case_path, "/", test_name, "/"};
-    if (test_name == "bist")
+    if (test_name == "bist" || test_name == "bist_fault")
       watchdog_ns = 1.0e6;
     else begin
       length = script_link_cycles({case_path, "stimulus.txt"});
@@ -1144,6 +1193,8 @@ module pipirima_tb;
 
     if (test_name == "bist")
       run_bist(capability);
+    else if (test_name == "bist_fault")
+      run_bist_fault();
     else begin
       run_script({case_path, "stimulus.txt"});
       repeat (100) @(posedge clk_link);
