@@ -150,7 +150,8 @@ The slave uses mode 0, most significant bit first. ``spi_cs_n`` frames each tran
 - A read is four bytes: command with bit 7 high, a turnaround byte, then the data, bits 15 to 8 and 7 to 0, on ``spi_miso``. ``spi_miso`` is 0 during the command and the turnaround byte. The core samples the register within 100 ns after the eighth rising edge, so the data of a read is the value at that time.
 - An address that the map leaves out reads 0 and ignores writes.
 - Bits after the 24th of a write and after the 32nd of a read are ignored. ``spi_miso`` is 0 throughout a write and after the data of a read.
-- The slave loads the read data at the 16th rising edge if the core's answer has crossed back by then, and otherwise the read returns 0. With ``clk_core`` running this never happens, because the core answers within 100 ns.
+- The slave loads the read data at the 16th rising edge if the core's answer to this read has crossed back by then, and otherwise the read returns 0. With ``clk_core`` running this never happens, because the core answers within 100 ns.
+- When ``clk_core`` stops, every later read returns 0. This holds also for a read that starts within a few core cycles of the previous read's end, when the core's answer to that read is still standing, because the slave ignores an answer that it already sees at the eighth rising edge.
 
 The host keeps ``spi_cs_n`` high for at least 200 ns between transfers and after ``rst_n`` rises, and low for at least 100 ns after the last rising edge of ``spi_sck``. The first transfer after ``rst_n`` rises may start as soon as these 200 ns have passed. Input and output delays are 40 ns against ``spi_sck``.
 

@@ -34,6 +34,19 @@ module spi_slave (
     .q(ready)
   );
 
+  // STALE READY
+  // The core lowers rd_ready only once it sees the address flag fall, so a core clock stopped within a few cycles
+  // of a read leaves it high. Ready seen high when the command ends belongs to an earlier read and is ignored.
+  logic stale;
+
+  always_ff @(posedge clk or negedge clr_n) begin
+    if (!clr_n) begin
+      stale <= 1'b0;
+    end else if (edges == 5'd7) begin
+      stale <= ready;
+    end
+  end
+
   // SHIFT REGISTER
   // A write stops shifting after its 24th edge, so the data stays put while the core takes it.
   // A read shifts in zeros after the command, so spi_miso is 0 once the data has gone out.
@@ -49,7 +62,7 @@ module spi_slave (
     if (!clr_n) begin
       shift <= 16'h0000;
     end else if (load) begin
-      shift <= ready ? rd_data : 16'h0000;
+      shift <= (ready && !stale) ? rd_data : 16'h0000;
     end else if (shift_on) begin
       shift <= {shift[14:0], mosi && !rw};
     end
