@@ -14,7 +14,7 @@ proc load_stage {odb} {
   # The resizer leaves nets under case analysis unbuffered, which left scan_en at 14,000 loads and a 428 ns
   # slew. The flow therefore releases the test pins, and reports read the mode's constraints again.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_ROOT)/flow/rc.tcl
 }
 
 proc save_stage {odb} {
@@ -34,4 +34,19 @@ proc macro_insts {} {
 # Names the macro by its wrapper instance (u_ring0 for u_core/u_ring0/u_macro).
 proc macro_role {inst} {
   return [lindex [split [$inst getName] "/."] end-1]
+}
+
+# Worst setup and hold of every mode, each read with its own constraints and case analysis. The stage's own
+# constraints are read again at the end.
+proc report_modes {reports} {
+  set out [open $reports a]
+  foreach mode {func shift bist} {
+    read_sdc $::env(FLOW_ROOT)/constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    puts $out [format "mode %-5s setup %8.3f ns  hold %8.3f ns  setup TNS %10.3f ns" $mode \
+      [expr {1e9 * [sta::worst_slack -max]}] [expr {1e9 * [sta::worst_slack -min]}] [expr {1e9 * [sta::total_negative_slack -max]}]]
+  }
+  close $out
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
