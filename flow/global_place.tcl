@@ -39,12 +39,75 @@ foreach macro [macro_insts] {
 }
 utl::info FLW 4 "[llength $capture_cells] read-data loads placed at their macro pins"
 
+# ADDRESS AND CONTROL REGISTERS
+# The placer drew u_ring2's address register into the band below the macro, next to its fan-in, so the routed
+# address went round the macro's end and missed the slew limit at its pins. Each wrapper's functional and BIST
+# address and control registers are therefore held in the third and fourth rows above the macro, centred on their
+# pins, through global placement.
+set control_cells {}
+foreach macro [macro_insts] {
+  set band_low [expr {[[$macro getBBox] yMax] + round($macro_halo * $dbu)}]
+  set first_row [expr {$core_origin + $row_pitch * (($band_low - $core_origin + $row_pitch - 1) / $row_pitch)}]
+  set registers {}
+  set pin_sum 0
+  foreach pin [$macro getITerms] {
+    if {![regexp {^A_(BIST_)?(ADDR\[\d+\]|WEN|REN)$} [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {sg13g2_*df*} [[$driver getMaster] getName]]} {
+      continue
+    }
+    # Until the chains are stitched, each scan flop's SCD is tied to its own Q.
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $driver && [$iterm getInst] ne $macro} {
+        incr other_loads
+      }
+    }
+    if {$other_loads > 0} {
+      continue
+    }
+    lappend registers $driver
+    incr pin_sum [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]
+  }
+  if {$registers eq ""} {
+    continue
+  }
+  set per_row [expr {([llength $registers] + 1) / 2}]
+  set row_width 0
+  foreach cell [lrange $registers 0 [expr {$per_row - 1}]] {
+    incr row_width [[$cell getMaster] getWidth]
+  }
+  set centre [expr {$pin_sum / [llength $registers]}]
+  set start [expr {$core_origin + $site_pitch * (($centre - $row_width / 2 - $core_origin) / $site_pitch)}]
+  set index 0
+  foreach cell $registers {
+    if {$index % $per_row == 0} {
+      set x $start
+    }
+    set y [expr {$first_row + (2 + $index / $per_row) * $row_pitch}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    incr x [[$cell getMaster] getWidth]
+    lappend control_cells $cell
+    incr index
+  }
+}
+utl::info FLW 5 "[llength $control_cells] address and control registers placed above their macro pins"
+
 # GLOBAL PLACEMENT
 # The test pins stay released here. Released, test_mode lets clk_core reach the SPI flops through the clock
 # muxes, so the heaviest timing weights go to SPI nets, but holding it low left the solver 4 ns worse here
 # and 1.5 ns worse after the setup repair.
 global_placement -timing_driven -density 0.62
-foreach cell $capture_cells {
+foreach cell [concat $capture_cells $control_cells] {
   $cell setPlacementStatus PLACED
 }
 
