@@ -16,8 +16,9 @@ foreach macro [macro_insts] {
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf takes at most 8 sinks. Buffers stand 200 um
-# apart, because a longer tree loses more to the 5% derates. The tree gets no non-default rule, because
-# repair after the tree can stop with ODB-0445 when it has one.
+# apart, because a longer tree loses more to the 5% derates. The builder balances the gated trees against the
+# ungated registers with delay buffers of its own. The tree gets no non-default rule, because repair after the
+# tree can stop with ODB-0445 when it has one.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
   -repair_clock_nets -apply_ndr none
@@ -175,6 +176,59 @@ foreach entry $macro_buffers {
   }
 }
 estimate_parasitics -placement
+
+# TEST CLOCK TAPS
+# In shift the link and SPI trees hang behind their clock muxes, and the builder feeds each mux from a leaf of
+# the clk_core tree, so those flops were clocked 1.0 to 1.5 ns after the core registers. Each mux's clk_core
+# input is moved up the core tree to the net whose arrival, plus the mux and its own tree, meets the median
+# arrival of the ungated core registers. The shift constraints are read for this, so that only clk_core passes
+# the muxes.
+read_sdc $::env(FLOW_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+
+proc median_arrival {net_pattern} {
+  set arrivals {}
+  foreach net [$::block getNets] {
+    if {![string match $net_pattern [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend arrivals [clock_arrival $iterm]
+      }
+    }
+  }
+  if {$arrivals eq ""} {
+    utl::error FLW 204 "no registers on nets $net_pattern"
+  }
+  return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+}
+
+set core_median [median_arrival clknet_leaf_*clk_core_p2c]
+foreach {mux tree} {u_link_clock_mux link_clk u_spi_clock_mux spi_clk} {
+  set cell [$block findInst u_core/u_clk_rst.$mux.u_cell]
+  set input [$cell findITerm A1]
+  set behind [expr {[median_arrival clknet_*$tree*] - [clock_arrival $input]}]
+  set target [expr {$core_median - $behind}]
+  set tap [$input getNet]
+  while {[clock_arrival $input] > $target} {
+    set parent [clock_parent $tap]
+    if {$parent eq "NULL"} {
+      break
+    }
+    set tap $parent
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+  }
+  utl::info FLW 203 [format "%s clk_core input on %s, %.3f ns, %.3f ns to its registers, core registers at %.3f ns" \
+    $mux [$tap getName] [clock_arrival $input] $behind $core_median]
+}
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 detailed_placement
 save_stage 5_cts_tree.odb
 
@@ -195,6 +249,16 @@ repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_buffering
+detailed_placement
+
+# SCAN SHIFT HOLD
+# In shift the link and SPI flops take clk_core behind their clock muxes, so their trees meet the core tree with
+# a skew that the functional repair never sees. Hold is repaired again with the shift constraints and their case
+# analysis.
+read_sdc $::env(FLOW_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
@@ -219,6 +283,7 @@ report_clock_skew -setup -digits 3 >> $reports
 report_clock_skew -hold -digits 3 >> $reports
 report_clock_latency -digits 3 >> $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10 -digits 3 >> $reports
+report_modes $reports
 
 # Macro clock against its capture registers
 set out [open $reports a]

@@ -35,6 +35,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
+# Scan shift hold, with the shift constraints and their case analysis
+read_sdc $::env(FLOW_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.1 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # ANTENNAS
 # The macros' LEF gives antenna areas for their pins, so the router's own check covers the nets into them.
 # The repair legalizes its diodes and reroutes their nets itself.
@@ -58,6 +69,7 @@ foreach corner {slow fast} {
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} >> $reports
 report_checks -path_delay min -corner fast -digits 3 -fields {slew cap fanout} >> $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10 -digits 3 >> $reports
+report_modes $reports
 
 # SRAM read paths
 set read_pins {}
