@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 cells
+cells = 96000                  # planned logic cells, corrected at the first synthesis with two solver lanes
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply rail
@@ -98,3 +98,7 @@ max = 48
 [[goal]]
 figure = "bench_bist_cycles"
 max = 16000
+
+[[goal]]
+figure = "die_area_um2"        # 3356.64 um square die around a 2630.88 um core at 52% utilization
+max = 11267100
