@@ -33,6 +33,7 @@ signoff: gds handoff
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) --only power,ir -D activity=bist -D activity_mode=bist --out $(SIGNOFF_OUT)-bist || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k reports || status=1; \
 	exit $$status
 
 # OWN CHECKS
@@ -66,3 +67,26 @@ own-scan-shift:
 
 own-xprop:
 	XPROP_WORK=build/own-checks/xprop scripts/xprop_sim.sh $(FINAL_ODB)
+
+# REPORTS
+# Clock insertion delay and skew per mode and corner, one corner a session, on sign-off's extraction, and the
+# growth of cell area from global placement to the final database by cell class.
+REPORT_DIR = build/reports
+.PHONY: reports clock-tree-report cell-growth
+reports: clock-tree-report cell-growth
+
+clock-tree-report: | $(SRAM_VIEWS)
+	mkdir -p $(REPORT_DIR)
+	for mode in func shift bist; do \
+	  for corner in slow fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C ;; fast) spef=fast_1p32V_m40C ;; esac; \
+	    CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef CHECK_SDC=constraints/$$mode.sdc \
+	      CHECK_CORNER=$$corner CHECK_REPORT=$(REPORT_DIR)/clock_tree_$${mode}_$$corner.txt \
+	      openroad -exit -no_init -threads 4 scripts/clock_tree_report.tcl || exit 1; \
+	  done; \
+	done
+
+cell-growth:
+	mkdir -p $(REPORT_DIR)
+	CHECK_ODBS="$(addprefix $(FLOW_DIR)/,4_1_global_place.odb 5_cts.odb 5_1_grt.odb 6_final.odb)" \
+	  CHECK_REPORT=$(REPORT_DIR)/cell_growth.txt openroad -exit -no_init -threads 4 scripts/cell_growth.tcl
