@@ -8,6 +8,8 @@ Every size, pad list and layer range below is set once in ``flow/outline.tcl``. 
 Die and core
 ------------
 
+The planned size is 96,000 logic cells with two solver lanes, decided at the first synthesis (the specification, Planned size), and the outline below is frozen with the RTL. The sign-off limits hold the die to at most 11,267,100 um2, the 3356.64 um square.
+
 We size the core so that standard cells and macros fill 52% of it at the end of the flow. The macros are fixed at 1.351 mm2 (nine of 784.48 x 191.34 um). The cell area comes from the first synthesis of the full RTL, which gave about 2.8 times the cell area that the architecture had estimated (1.73 mm2 with scan flops, against 0.62 mm2).
 
 .. list-table::
