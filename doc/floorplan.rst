@@ -215,6 +215,124 @@ The limit is 3% of 1.2 V on each rail, 36 mV, and the chip is one level, so all 
 
 The estimate is therefore about 5 mV on each rail, well inside 36 mV. The current densities stay far below the technology LEF's limits (15 mA/um on TopMetal1, 2 mA/um on Metal5). Sign-off's drop analysis will replace these figures.
 
+Supply pad electromigration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's I/O library gives no DC current limit for ``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``, so we derive one from each cell's own conductors, measured in the kit's GDS of the cell. Current enters at the bond pad on the cell's outer edge and reaches the supply rails that run through every cell of the pad ring, 140 to 178 um from that edge. The grid's straps land on the TopMetal1 rail. Every conductor in series on that path is rated with the technology LEF's DC current density, per um of width on metals and per cut on vias, as the grid check reads it. The narrowest one is the pad's limit.
+
+.. list-table:: Supply pad conductors, bond pad to TopMetal1 rail
+   :header-rows: 1
+
+   * - pad
+     - conductor
+     - layer
+     - width or cuts
+     - density
+     - current (mA)
+   * - VDD
+     - plate from the bond pad, three fingers between two slots
+     - TopMetal2
+     - 54.99 um
+     - 16 mA/um
+     - 880
+   * - VDD
+     - plate onto the rail
+     - TopVia2
+     - 224 cuts
+     - 10 mA
+     - 2,240
+   * - VDD
+     - rail out of the cell, one side
+     - TopMetal1
+     - 18 um
+     - 15 mA/um
+     - **270**
+   * - VSS
+     - plate from the bond pad, narrowest section
+     - Metal2
+     - 55.41 um
+     - 2 mA/um
+     - 111
+   * - VSS
+     - plate onto the Metal3 rail
+     - Via2
+     - 4,234 cuts
+     - 0.4 mA
+     - 1,694
+   * - VSS
+     - Metal3 rail up to Metal4, a single row
+     - Via3
+     - 92 cuts
+     - 0.4 mA
+     - **36.8**
+   * - VSS
+     - Metal4 up to the Metal5 rail
+     - Via4
+     - 234 cuts
+     - 0.4 mA
+     - 94
+   * - VSS
+     - Metal5 rail up to the TopMetal1 rail
+     - TopVia1
+     - 266 cuts
+     - 1.4 mA
+     - 372
+   * - VSS
+     - rail out of the cell, one side
+     - TopMetal1
+     - 18 um
+     - 15 mA/um
+     - 270
+
+The limits are therefore 270 mA for a VDD pad and 36.8 mA for a VSS pad. The VSS pad has no TopMetal2 plate, and its bond pad reaches only the Metal3 rail, so its current has to climb the stack inside the cell through one row of Via3 cuts. Two parallel paths are left out, the clamp's own Metal1 and Metal2 wiring and the rails of the neighbouring cells. Both only add capacity. The electromigration check (``scripts/check_em.py``) judges every core supply pad against these limits.
+
+.. list-table:: Worst supply pads, ``scripts/check_em.py`` on the sign-off run of ``9d97832``
+   :header-rows: 1
+
+   * - activity
+     - VDD pad
+     - VSS pad
+   * - functional
+     - 14.57 mA (0.05 of the limit, ``u_pad_vdd_west1``)
+     - 15.47 mA (0.42, ``u_pad_vss_west1``)
+   * - BIST
+     - 17.64 mA (0.07, ``u_pad_vdd_east0``)
+     - 18.83 mA (0.51, ``u_pad_vss_west0``)
+
+We ran the check once on a copy of the functional run's VSS currents in which the six resistors into the bond pad of ``u_pad_vss_west1`` carried three times their current. It failed on that pad (46.41 mA, 1.26 of the limit) and on the pad sum.
+
+North and south pads
+^^^^^^^^^^^^^^^^^^^^
+
+In that run the north and south pads carried 1.5 to 2.4 mA each, against 13.3 to 18.8 mA on the east and west. The cause is the grid's connection to them. With ``-connect_to_pads``, pdngen strapped the ring to the pad rails on the east and west sides, with 30 VDD and 48 VSS TopMetal2 straps a side, 3.33 to 20 um wide, at the pads and fillers. On the north and south sides the ring runs on TopMetal2, parallel to the pad rails, and it placed no strap at all. A strap there would have to run north and south, and on TopMetal1 a VDD strap would cross the pads' VSS rail, which lies nearer the core. The final database has no supply shape between the ring and those eight pads.
+
+Their current therefore ran along the pad ring's own rails, around the corner cells, to the first east or west strap, about 760 to 790 um away. The sign-off currents show it. The 1.25 mA of ``u_pad_vdd_north0`` runs west on the TopMetal1 rail, and about 0.25 mA each on the Metal3 to Metal5 rails. Over that length the TopMetal1 rail alone has about 0.9 ohm, so a few millivolts of grid drop leave those pads with little to carry.
+
+``flow/pdn.tcl`` now adds a stub from each of these pads to its own ring after pdngen. VDD, the outer ring, gets a 65 um TopMetal2 stub onto the pad's TopMetal2 pin. VSS gets TopMetal1 under the VDD ring onto the pad's TopMetal1 rail, in two pieces clear of the VDD straps, with four 25-cut TopVia2 arrays onto the inner ring. We ran the kit's TopVia1, TopMetal1, TopVia2 and TopMetal2 rules on a clip of the final GDS around ``u_pad_vdd_north0`` and ``u_pad_vss_north0``, with and without the stubs, and the stubs added no marker. The change has not yet been through a full run.
+
+To see its effect before that run, we analysed copies of the sign-off's final database with and without the stubs, using the drop analysis with its default activity. That activity gives 483 mW, about six times the workload's, so only the shares and ratios below carry over.
+
+.. list-table:: Trial analysis with the default activity, 402.5 mA on each rail
+   :header-rows: 1
+
+   * - figure
+     - without stubs
+     - with stubs
+   * - VDD current through the north and south pads
+     - 13.4%
+     - 47.3%
+   * - VSS current through the north and south pads
+     - 11.5%
+     - 40.8%
+   * - largest VDD pad, VSS pad
+     - 96.4 mA, 96.9 mA
+     - 61.0 mA, 66.7 mA
+   * - worst drop, VDD and VSS
+     - 39.3 mV, 27.9 mV
+     - 34.8 mV, 24.7 mV
+
+Scaled to the workload's 64 mA a rail, the largest VSS pad would carry about 10.6 mA instead of 15.5 mA. This is an estimate until the next sign-off run measures it.
+
 Placement
 ---------
 

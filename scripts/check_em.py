@@ -4,19 +4,23 @@ import glob
 import os
 import re
 import sys
-import zlib
 from collections import defaultdict
 
 PLATFORM = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 PAD_CELLS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
+
+# The I/O library gives the supply pads no DC current limit, so each limit is that of the narrowest conductor
+# between the cell's bond pad and its core-side rail (floorplan notes, "Supply pad electromigration").
+PAD_LIMITS = {
+    "sg13g2_IOPadVdd": (270.0, "TopMetal1 rail, 18 um"),
+    "sg13g2_IOPadVss": (36.8, "Via3 row, 92 cuts"),
+}
 BUCKET = 50000  # dbu, spatial index step
 REACH = 10.0  # um from a via's metal within which a via resistor is taken as its own
-UNITS = {"A": 1000.0, "mA": 1.0, "uA": 0.001, "nA": 1e-6}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("runs", nargs="+", help="signoff output folders, or their ir folders")
 parser.add_argument("--lef", default=f"{PLATFORM}/lef/sg13g2_tech.lef")
-parser.add_argument("--io", default=os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io"))
 parser.add_argument("--worst", type=int, default=3, help="segments listed per layer")
 args = parser.parse_args()
 
@@ -115,57 +119,6 @@ def read_sizes(folder):
             elif words[0] == "SIZE" and master:
                 sizes[master] = (float(words[1]), float(words[3]))
     return sizes
-
-
-# SUPPLY PAD LIMIT
-# The I/O library is searched for a maximum DC current of each supply pad: current attributes in the cell's
-# Liberty group, and any line of its LEF or documents (PDF streams inflated) that names the cell and a figure
-# in mA. Nothing is assumed where the kit states nothing.
-def document_text(path):
-    with open(path, "rb") as stream:
-        data = stream.read()
-    if path.endswith(".pdf"):
-        parts = []
-        for match in re.finditer(rb"stream\r?\n(.*?)\r?\nendstream", data, re.S):
-            try:
-                parts.append(zlib.decompress(match.group(1)))
-            except zlib.error:
-                pass
-        data = b"\n".join(parts)
-    return data.decode("latin-1")
-
-
-def liberty_cell(text, cell):
-    start = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(cell), text)
-    if not start:
-        return ""
-    depth, index = 1, start.end()
-    while depth and index < len(text):
-        depth += {"{": 1, "}": -1}.get(text[index], 0)
-        index += 1
-    return text[start.end():index]
-
-
-def pad_limits(folder, cells):
-    found, searched = {}, 0
-    for path in sorted(glob.glob(f"{folder}/**/*", recursive=True)):
-        if not os.path.isfile(path) or path.endswith((".gds", ".spi", ".cdl", ".v")):
-            continue
-        searched += 1
-        text = document_text(path)
-        for cell in cells:
-            if path.endswith(".lib"):
-                unit = re.search(r"current_unit\s*:\s*\"?([0-9.]*)\s*(mA|uA|nA|A)\b", text)
-                scale = float(unit.group(1) or 1) * UNITS[unit.group(2)] if unit else 1.0
-                for name, value in re.findall(r"(\w*current\w*)\s*:\s*\"?([0-9.eE+-]+)", liberty_cell(text, cell)):
-                    found.setdefault(cell, (float(value) * scale, f"{os.path.basename(path)} {name}"))
-                continue
-            for line in text.splitlines():
-                if len(line) < 2000 and cell.lower() in line.lower():
-                    figure = re.search(r"([0-9.]+)\s*mA\b", line)
-                    if figure and re.search(r"max|limit|dc", line, re.I):
-                        found.setdefault(cell, (float(figure.group(1)), os.path.basename(path)))
-    return found, searched
 
 
 # LAYOUT
@@ -298,14 +251,6 @@ layer_kinds, layer_limits, technology_vias = read_technology(args.lef)
 judge(bool(layer_limits), "technology", ", ".join(f"{layer} {limit:g}" for layer, limit in layer_limits.items())
       + " (mA per um on metals, per cut on vias)")
 sizes = read_sizes(f"{PLATFORM}/lef")
-if not os.path.isdir(args.io):
-    give_up("pad_limit", f"{args.io} is missing")
-limits_found, searched = pad_limits(args.io, PAD_CELLS.values())
-for cell in PAD_CELLS.values():
-    if cell in limits_found:
-        judge(True, f"pad_limit/{cell}", f"{limits_found[cell][0]:g} mA from {limits_found[cell][1]}")
-    else:
-        judge(False, f"pad_limit/{cell}", f"no maximum DC current for {cell} in the {searched} files under {args.io}")
 
 for run in args.runs:
     ir = run if os.path.basename(os.path.normpath(run)) == "ir" else os.path.join(run, "ir")
@@ -417,11 +362,10 @@ for run in args.runs:
             item = f"{run_name}/{net}/{pads[0] if pads else name}"
             if not pads:
                 judge(False, item, f"{pad_current[name]:.2f} mA through {name}, with no {cell} beside it")
-            elif cell in limits_found:
-                limit = limits_found[cell][0]
-                judge(pad_current[name] <= limit, item, f"{pad_current[name]:.2f} mA, limit {limit:g} mA")
             else:
-                judge(False, item, f"{pad_current[name]:.2f} mA, no limit to judge against")
+                limit, narrowest = PAD_LIMITS[cell]
+                judge(pad_current[name] <= limit, item,
+                      f"{pad_current[name]:.2f} mA, {pad_current[name] / limit:.2f} of the limit {limit:g} mA ({narrowest})")
 
 if failures:
     print(f"EM FAIL: {failures} items")
