@@ -183,8 +183,7 @@ estimate_parasitics -placement
 # input is moved up the core tree to the net whose arrival, plus the mux and its own tree, meets the median
 # arrival of the ungated core registers. The shift constraints are read for this, so that only clk_core passes
 # the muxes.
-read_sdc $::env(FLOW_ROOT)/constraints/shift.sdc
-set_propagated_clock [all_clocks]
+read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 report_worst_slack -max -digits 3
 
 proc median_arrival {net_pattern} {
@@ -225,9 +224,8 @@ foreach {mux tree} {u_link_clock_mux link_clk u_spi_clock_mux spi_clk} {
   utl::info FLW 203 [format "%s clk_core input on %s, %.3f ns, %.3f ns to its registers, core registers at %.3f ns" \
     $mux [$tap getName] [clock_arrival $input] $behind $core_median]
 }
-read_sdc $::env(FLOW_SDC)
+read_mode $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 save_stage 5_cts_tree.odb
@@ -236,8 +234,7 @@ save_stage 5_cts_tree.odb
 # The constraints are read again so that port budgets follow the built tree and the test pins are held low
 # again for the functional repair.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_mode $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
@@ -255,8 +252,7 @@ detailed_placement
 # In shift the link and SPI flops take clk_core behind their clock muxes, so their trees meet the core tree with
 # a skew that the functional repair never sees. Hold is repaired again with the shift constraints and their case
 # analysis.
-read_sdc $::env(FLOW_ROOT)/constraints/shift.sdc
-set_propagated_clock [all_clocks]
+read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
@@ -265,8 +261,7 @@ global_connect
 save_stage 5_cts.odb
 
 # REPORTS
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_mode $::env(FLOW_SDC)
 estimate_parasitics -placement
 set reports $::env(FLOW_DIR)/5_cts_timing.rpt
 report_tns -max -digits 3 > $reports

@@ -36,15 +36,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
 # Scan shift hold, with the shift constraints and their case analysis
-read_sdc $::env(FLOW_ROOT)/constraints/shift.sdc
-set_propagated_clock [all_clocks]
+read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_mode $::env(FLOW_SDC)
 
 # ANTENNAS
 # The macros' LEF gives antenna areas for their pins, so the router's own check covers the nets into them.

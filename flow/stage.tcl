@@ -36,17 +36,31 @@ proc macro_role {inst} {
   return [lindex [split [$inst getName] "/."] end-1]
 }
 
+# MODE CHANGE
+# read_sdc adds to the constraints already read, so a shift file read after the functional one kept its
+# clk_link and spi_sck budgets, its hold false paths on the status ports and its test pins' case analysis.
+# Deleting the clocks removes their port delays and clock exceptions, and the port exceptions and case
+# analysis go explicitly. write_sdc after a change matched a session that read the file alone.
+proc read_mode {sdc} {
+  foreach clock [all_clocks] {
+    delete_clock $clock
+  }
+  unset_case_analysis [get_ports {test_mode scan_en rst_n}]
+  unset_path_exceptions -from [all_inputs]
+  unset_path_exceptions -to [all_outputs]
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
 # Worst setup and hold of every mode, each read with its own constraints and case analysis. The stage's own
 # constraints are read again at the end.
 proc report_modes {reports} {
   set out [open $reports a]
   foreach mode {func shift bist} {
-    read_sdc $::env(FLOW_ROOT)/constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
+    read_mode $::env(FLOW_ROOT)/constraints/$mode.sdc
     puts $out [format "mode %-5s setup %8.3f ns  hold %8.3f ns  setup TNS %10.3f ns" $mode \
       [expr {1e9 * [sta::worst_slack -max]}] [expr {1e9 * [sta::worst_slack -min]}] [expr {1e9 * [sta::total_negative_slack -max]}]]
   }
   close $out
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
+  read_mode $::env(FLOW_SDC)
 }
