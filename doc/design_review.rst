@@ -1,120 +1,142 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it and worked only from the requirements and the plan. Each finding below came with a concrete failing case. The fixes are in the specification, and every serious finding is covered by a testbench run or an assertion named in the last column.
+The plan was reviewed twice by engineers who had no part in it and worked only from the requirements and the plan. Each finding below came with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
+
+The status column gives the last result that we have seen. The bench runs and the goal were run on ``d758bd5``, whose RTL, bench and test cases are those of ``d9ba816``, and all 12 runs passed. Items that need a layout stay open until the release run, and the column gives their result in the first full pass (``9d97832``) for reference.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 28 7 24 20 15
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - DR-1
      - Two macros hold 65,536 bits, so two blocks a channel leave 682 soft values, and a 0.6 s interleaver at 64QAM needs 46,080.
      - serious
      - Short interleaver of 224 data symbols a channel (1,344 soft values at 64QAM), kept in place within the 1,365 that the macros allow.
      - bench run ``test=interleave``: 64QAM on all 12 channels over two blocks against the model's deinterleaved order
+     - passes
    * - DR-2
      - A Doppler measure within one probe follows the noise: a 1 Hz spread decorrelates by 1.7e-6 between the probe halves, against an estimation error of about 6e-4 at 20 dB.
      - serious
      - Measure between successive probes from the previous estimate's prediction error, noise-corrected, averaged per channel and quantized to the table index.
      - bench run ``test=doppler``: slow and fast fading channels, ``DOPPLER_INDEX`` against the model
+     - passes
    * - DR-3
      - An SPI reset synchronizer on ``spi_sck`` releases at the second edge of the next transfer, so the first two command bits are lost.
      - serious
      - ``spi_cs_n`` alone clears the SPI logic. The request and ready flags are levels behind two-flop synchronizers, and the host waits 200 ns after ``rst_n`` rises.
      - bench run ``test=reset_chip``: SPI access at the first allowed time after the reset, then a write and read-back
+     - passes
    * - DR-4
      - A link reset alone drives the receive FIFO's write pointer from Gray 0111 to 0000 while the read pointer stays, and the core reads stale words.
      - serious
      - Every reset that touches a FIFO holds both halves, each through its own synchronizer, and ``link_rx`` drops bytes until a new frame-start header.
      - bench runs ``test=reset_chip``, ``reset_dp``, ``reset_link``, ``reset_spi``: each reset alone in mid-traffic, with an access in the first cycle after it
+     - passes
    * - DR-5
      - A ring write in cycle t followed by ``A_BIST_EN`` rising in t+1 breaks the macro's rule, and after a pass the correlation macros hold a background that is not positive definite.
      - serious
      - A pass holds the datapath and link in reset, changes ``A_BIST_EN`` only with both enables low and an idle cycle on each side, and the datapath restarts from reset.
-     - bench run ``test=bist_traffic``, and the assertion on ``A_BIST_EN`` in ``sram_wrap``
+     - bench run ``test=bist_traffic``, and the assertions ``bist_enable_entry`` and ``bist_enable_exit`` in ``sram_wrap``, which every bench run checks
+     - passes
    * - DR-6
      - The cycle table left out 380 MACs of the correlation update, the column scaling and the multiply-accumulate cycles of each column.
      - minor
      - The table totals about 9,200 cycles against 12,000.
-     - ``FIGURE update_cycles`` of ``test=workload``
+     - ``FIGURE update_cycles`` of ``test=workload``, 9,612 cycles
+     - passes
    * - DR-7
      - 12 times 12,000 is 144,000 cycles, 250 over half a frame.
      - minor
      - None. The requirement's 12,000 stands, with 23% planned margin.
-     - goal ``probe_round_cycles``
+     - goal ``probe_round_cycles``, the update cycles times the channels, 115,344 against 144,000
+     - passes
    * - DR-8
      - ``A_DOUT`` is timed from ``A_CLK`` only, so a separate ``A_BIST_CLK`` branch leaves BIST reads untimed.
      - minor
      - One clock net to both pins.
-     - ``sram_wrap`` source, timing in mode ``bist``
+     - ``sram_wrap`` source, the macro path check (``make own-macro-paths``) and setup in mode ``bist``
+     - open until the release run. On ``9d97832`` the macro path check passed (+1.113 ns) and setup in ``bist`` failed (-0.486 ns, on no macro path)
    * - DR-9
      - Sticky fail bits left from scan would fail a BIST pass.
      - minor
      - Cleared at the start of a pass.
      - bench run ``test=bist``: a pass with ``test_mode`` raised just after its start leaves all nine fail bits set, and the next pass must clear them at its start and report every macro good
+     - passes
    * - DR-10
      - A tester holding ``spi_cs_n`` high during shift would clear the SPI flops.
      - minor
      - ``test_mode`` blocks the clear.
-     - scan shift simulation
+     - bench run ``test=test_mode`` (SPI reads in ``test_mode`` with ``spi_cs_n`` high), and the scan shift simulation on the final netlist (``make own-scan-shift``), which holds ``spi_cs_n`` high
+     - bench run passes. The shift simulation is open until the release run (passed on ``9d97832``)
    * - DR-11
      - BIST power used the slow-corner access energy.
      - minor
      - 91 pJ at typical, 95 mW for the macros, about 110 mW in BIST (estimate).
-     - IR check in BIST activity
+     - sign-off power and IR in BIST activity (the second sign-off run of ``make signoff``)
+     - open until the release run (passed on ``9d97832``, 92.8 mW)
    * - DR-12
      - Chains stitched by location can end on a link synchronizer's first stage.
      - minor
      - No chain ends on a first stage.
-     - crossings check after stitching
+     - scan check on the final database (``make own-scan``, its ``chain k end`` items) and the sign-off crossings check
+     - open until the release run (both passed on ``9d97832``)
    * - DR-13
      - No output pad was named, and a 4 mA pad misses the 10 ns half-cycle ``spi_miso`` path.
      - minor
      - ``sg13g2_IOPadOut16mA`` on every output.
-     - timing of ``spi_miso`` in mode ``func``
+     - sign-off timing of ``spi_miso`` in mode ``func``
+     - open until the release run (the setup check failed on ``9d97832``)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 28 7 24 20 15
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - DR-14
      - In-place alternation of row and column order works only for a square block. With 7 rows by 32 columns the second block is read from the wrong addresses.
      - serious
      - Values are always written by rows, and a complete block is read out by columns before the channel's next data symbol is written.
      - ``test=interleave`` (two blocks)
+     - passes
    * - DR-15
      - The header marks frames but not blocks, so after a link reset or a new transmission the deinterleaver counts frames from the wrong one and never recovers.
      - serious
      - Block-start flag in header bit 5. It resynchronizes the channel's deinterleaver, and a partial block is abandoned.
      - ``test=reset_link``, ``test=interleave``
+     - passes
    * - DR-16
      - The previous estimate averages over many probes, so its prediction error grows with the forgetting factor, and the index hunts between a long and a short memory.
      - serious
      - The error is compensated with e(1-L)^2/(1-Le), using the L that formed the estimate, after subtracting 2/(1+L) times the noise.
      - ``test=doppler``
+     - passes
    * - DR-17
      - A stored value was read only when a new value arrived, so the last block of a transmission never reached the host.
      - serious
      - The readout starts when a block completes and uses the block's own modulation.
      - ``test=modulations`` (last block of each channel)
+     - passes
    * - DR-18
      - A link or datapath reset alone clears the transmit FIFO between a packet's header and its values, so the host assigns values to a wrong channel.
      - serious
      - A packet-start bit travels through the FIFO. After a FIFO reset the deinterleaver abandons its packet and ``link_tx`` discards entries until a packet start.
      - ``test=reset_link``, ``test=reset_dp``
+     - passes

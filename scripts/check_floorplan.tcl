@@ -124,6 +124,65 @@ foreach clock $clock_pads {
   judge $found clock_pad_listed "$clock on a planned side"
 }
 
+# PAD LIST
+# The integration notes publish doc/pads.csv. Its fields hold no commas or quotes, so a line splits on commas.
+set pad_list [file join [file dirname [info script]] .. doc pads.csv]
+if {[info exists ::env(CHECK_PAD_LIST)]} {
+  set pad_list $::env(CHECK_PAD_LIST)
+}
+set listed {}
+set malformed 0
+if {[file readable $pad_list]} {
+  set file [open $pad_list]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  set header [split [lindex $lines 0] ,]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if {[llength $fields] != [llength $header]} {
+      incr malformed
+      continue
+    }
+    set row {}
+    foreach key $header value $fields {
+      dict set row $key $value
+    }
+    lappend listed $row
+  }
+}
+judge [expr {[llength $listed] == 64 && $malformed == 0}] pad_list \
+  "[llength $listed] pads and $malformed malformed lines in [file normalize $pad_list]"
+
+# Package pins run counterclockwise from the north end of the west side.
+set first_pin {west {17 -1} south {16 1} east {32 1} north {65 -1}}
+foreach side {south east north west} {
+  set expected [lsort -integer -index 0 [lmap entry $listed {
+    if {[dict get $entry side] ne $side} continue
+    list [dict get $entry position] [dict get $entry pad] [dict get $entry cell] [dict get $entry signal] \
+      [dict get $entry pin]
+  }]]
+  set row [expr {[dict exists $placed $side] ? [lsort -index 1 -integer [dict get $placed $side]] : {}}]
+  set differences {}
+  if {[llength $expected] != [llength $row]} {
+    lappend differences "[llength $row] placed, [llength $expected] listed"
+  }
+  lassign [dict get $first_pin $side] base step
+  for {set i 0} {$i < min([llength $row], [llength $expected])} {incr i} {
+    set placed_name [lindex $row $i 0]
+    set inst [$block findInst $placed_name]
+    set master [[$inst getMaster] getName]
+    set pad_pin [$inst findITerm pad]
+    set net [expr {$pad_pin eq "NULL" || [$pad_pin getNet] eq "NULL" ? "" : [[$pad_pin getNet] getName]}]
+    lassign [lindex $expected $i] position name cell signal pin
+    if {$placed_name ne $name || $master ne $cell || $position != $i + 1 || $pin != $base + $step * ($i + 1)
+        || ($pad_pin ne "NULL" && $net ne $signal)} {
+      lappend differences "[expr {$i + 1}]: placed $placed_name $master $net, listed $name $cell $signal pin $pin"
+    }
+  }
+  judge [expr {[llength $differences] == 0}] pad_list_$side \
+    "[llength $row] placed pads, [llength $differences] differ from the list [lrange $differences 0 3]"
+}
+
 # KEEP-OUT
 set keepout_low [expr {$core_high - round($keepout_size * $dbu)}]
 set keepout [list $keepout_low $keepout_low $core_high $core_high]
