@@ -155,13 +155,13 @@ Each macro has all of its signal pins on one long edge, the bottom edge in its L
    * - west, flush with the west core edge
      - ``u_ring0``, ``u_ring1``, ``u_ring2``, ``u_corr0``, ``u_corr1``
      - 362.88 to 1147.36
-     - 315 to 319
+     - 334.08
    * - east, flush with the east core edge
      - ``u_dint0``, ``u_dint1``, ``u_coef0``, ``u_coef1``
-     - 2118.56 to 2903.04
-     - 368 to 370
+     - 2209.28 to 2993.76
+     - 390.78
 
-The spine between the columns is 971.2 um wide. The east column ends 370.5 um below the keep-out.
+The spine between the columns is 1061.92 um wide. The east column ends 393.18 um below the keep-out. These figures were read from the global placement of run A (``d758bd5``).
 
 - Every macro has a 10 um halo in which rows are cut, so no cell touches its edges.
 - The bands hold the wrappers, the BIST collars and the hold buffers that the macro inputs will need (input hold reaches 1.4 ns at the slow corner).
@@ -170,7 +170,7 @@ The spine between the columns is 971.2 um wide. The east column ends 370.5 um be
 Keep-out
 --------
 
-The keep-out is the square from (2603.04, 2603.04) to (2903.04, 2903.04) um. It has a hard placement blockage, routing obstructions on Metal1 to Metal5, and no rows, so no cell, Metal1 rail or via stack is placed there. Only the TopMetal1 and TopMetal2 straps cross it.
+The keep-out is the square from (2693.76, 2693.76) to (2993.76, 2993.76) um. It has a hard placement blockage, routing obstructions on Metal1 to Metal5, and no rows, so no cell, Metal1 rail or via stack is placed there. Only the TopMetal1 and TopMetal2 straps cross it.
 
 Power grid
 ----------
