@@ -297,7 +297,7 @@ One channel's update, from the start of the Doppler measure to the last coeffici
      -
      - 9,200
 
-Twelve channels at 12,000 cycles are 144,000 cycles, 250 more than half of a 287,500-cycle frame at 19.2 ksymbols/s. We keep 12,000 as the bound and plan for 9,200, which leaves 23% for pipeline bubbles and memory arbitration. The longest update since the last clear is readable in ``MAX_UPDATE_CYCLES``. An update is counted from the cycle in which the scheduler starts the correlation unit to the cycle in which the solver reports its last write, so the time that the update waits in the queue is not included.
+Twelve channels at 12,000 cycles are 144,000 cycles, 250 more than half of a 287,500-cycle frame at 19.2 ksymbols/s. We keep 12,000 as the bound and plan for 9,200, which leaves 23% for pipeline bubbles and memory arbitration. The longest update since the last clear is readable in ``MAX_UPDATE_CYCLES``. An update's length counts the cycle in which the scheduler starts the correlation unit and every cycle after it, up to but not including the cycle in which the solver reports its last write, so the time that the update waits in the queue is not included.
 
 Job order
 ---------
