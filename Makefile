@@ -28,7 +28,7 @@ early: global-place
 # Each part runs whatever the one before it gave, and the target fails if any of them failed.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, for a run that is to be committed.
 SIGNOFF_RECORD ?=
-signoff: gds handoff
+signoff: gds handoff handoff-read
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(SIGNOFF) --only power,ir -D activity=bist -D activity_mode=bist --out $(SIGNOFF_OUT)-bist || status=1; \

@@ -34,7 +34,7 @@ define update_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1:.sha=)) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global-place place scan cts grt route eco final gds handoff floorplan-check picture \
+.PHONY: FORCE synth floorplan pdn global-place place scan cts grt route eco final gds handoff handoff-read floorplan-check picture \
         layout-picture
 FORCE:
 
@@ -130,12 +130,23 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.sha | $(FLOW_DIR)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/gds.tcl) RUN_LOG_NAME_STEM=6_gds
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own.
+# Each corner's timing model is written in a session of its own, on its own corner's SPEF. The fast model is
+# written last, so it stands for the whole set.
+HANDOFF_DIR = $(FLOW_DIR)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-$(FLOW_DIR)/handoff/pipirima.spef: $(FLOW_DIR)/7_handoff.sha | $(FLOW_DIR)/6_final.gds $(SRAM_VIEWS)
+$(HANDOFF_DIR)/pipirima_fast_1p32V_m40C.lib: $(FLOW_DIR)/7_handoff.sha | $(FLOW_DIR)/6_final.gds $(SRAM_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff
 	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) \
 	  RUN_LOG_NAME_STEM=7_handoff_$(corner) HANDOFF_CORNER=$(corner) &&) true
+
+# HAND-OFF READ-BACK
+# Each view is read once by a tool that uses it. The GDS is read by sign-off's drc and lvs, so it is not read here.
+handoff-read: $(HANDOFF_DIR)/pipirima_fast_1p32V_m40C.lib
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/read_models.tcl) RUN_LOG_NAME_STEM=7_read_models
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/read_parasitics.tcl) RUN_LOG_NAME_STEM=7_read_parasitics
+	$(foreach mode,func shift bist,$(ORFS) run RUN_SCRIPT=$(abspath scripts/read_constraints.tcl) \
+	  RUN_LOG_NAME_STEM=7_read_$(mode) READ_MODE=$(mode) &&) true
+	$(ORFS) run-yosys RUN_YOSYS_ARGS="-q -c $(abspath scripts/read_netlists.tcl)"
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -149,7 +160,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
-handoff: $(FLOW_DIR)/handoff/pipirima.spef
+handoff: $(HANDOFF_DIR)/pipirima_fast_1p32V_m40C.lib
 
 # FLOORPLAN CHECK
 # CI checks the global placement, and CHECK_ODB can name any later database.

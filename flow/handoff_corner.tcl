@@ -27,7 +27,11 @@ foreach lib $libs {
 read_db $flow_dir/6_final.odb
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $handoff_dir/$design.spef
+read_spef $handoff_dir/${design}_$corner.spef
 
 # TIMING MODEL
+# The model is of the functional mode. The SDC sets no driving cell, whose delay write_timing_model would
+# count into every arc and the reader would count again, and write_timing_model sets the output loads aside
+# itself. The SDC's 1 ns input transition is kept, so the arcs hold the edge that sign-off times the chip
+# with. The model's checks are scalars and cannot take another edge from the reader.
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
