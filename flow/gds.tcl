@@ -27,8 +27,19 @@ exec $::env(PYTHON_EXE) $script_dir/stream.py --design $::env(DESIGN_NAME) \
   --seal-ring $flow_dir/6_sealring.gds --output $flow_dir/6_merged.gds >@stdout 2>@stderr
 
 # FILL
+# Our own Activ and GatPoly fill goes between the cells, and our Metal1 to Metal5 fill into the core, with
+# no-fill markers over the keep-out and the SRAMs. The kit's script then fills Metal1 to TopMetal2 around
+# them, the pad ring included. Its Activ and GatPoly step is left out, because it puts fill inside the cell
+# outlines, where no device layer may lie, and it had not ended after 27 minutes on this die.
 set keepout_high [expr {$core_margin + $core_size}]
 set keepout_low [expr {$keepout_high - $keepout_size}]
-exec $::env(PYTHON_EXE) $script_dir/fill.py --input $flow_dir/6_merged.gds --output $flow_dir/6_final.gds \
-  --keepout $keepout_low $keepout_low $keepout_high $keepout_high \
-  --row-origin $core_margin --threads $::env(NUM_CORES) >@stdout 2>@stderr
+set keepout [list $keepout_low $keepout_low $keepout_high $keepout_high]
+exec $::env(PYTHON_EXE) $script_dir/fill.py --input $flow_dir/6_merged.gds --output $flow_dir/6_marked.gds \
+  --keepout {*}$keepout --row-origin $core_margin --threads $::env(NUM_CORES) >@stdout 2>@stderr
+exec klayout -n sg13g2 -zz -r $kit_klayout/tech/scripts/filler.py \
+  -rd output_file=$flow_dir/6_filled.gds -rd no_activ $flow_dir/6_marked.gds >@stdout 2>@stderr
+
+# KEEP-OUT
+exec $::env(PYTHON_EXE) $script_dir/fill.py --check --input $flow_dir/6_filled.gds --keepout {*}$keepout \
+  >@stdout 2>@stderr
+file rename -force $flow_dir/6_filled.gds $flow_dir/6_final.gds
