@@ -54,3 +54,47 @@ ECO
 ---
 
 Each ECO pass times the routed wires on sign-off's SPEF files, made by a run of the ``parasitics`` group. In sign-off 1.6d that group also runs every mode's timing at every corner, which took over 40 minutes a run on this design. The SPEF files are written in the first minute, and the recipe only tests that they exist, so we ended each of run A's three parasitics runs once both files were complete and stable. The files are the command's own output, and the verdict of those runs was not used.
+
+The functional pass started at -0.331 ns (43 endpoints) and resized four cells. The shift pass started at -0.840 ns of hold on one endpoint (``u_tx_fifo`` pointer synchronizer, SCD), where the first pass had 35, and added two hold buffers. Both rerouted their nets without a violation or an antenna. On sign-off's extraction of the result the stage's report read +0.026 ns of setup and +0.054 ns of hold.
+
+Sign-off
+--------
+
+The sign-off command ran on run A's final database with the GDS, hand-off and check files of ``aab65a4`` in the checkout (fill, hand-off views, pad list), which change no stage up to the final database. The stage had not streamed the GDS when the command started, because the run was started as ``make -n signoff``, which runs the recipe's command line but not the stages, so drc and lvs found no GDS. The gds and hand-off stages then ran, and the decks run on that GDS in a run of their own. The command also ran without ``--record``, so ``record`` compares with the first pass's figures and fails.
+
+.. list-table:: Sign-off of run A, every mode and corner
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, func and bist
+     - met: +0.026 ns slow, +3.242 ns typical, +4.231 ns fast (first pass -0.486 ns, 86 endpoints)
+   * - setup, shift
+     - met: +1.374 ns slow
+   * - hold, func and bist
+     - met: +0.182 ns slow, +0.126 ns typical, +0.054 ns fast
+   * - hold, shift
+     - met: +0.133 ns slow, +0.105 ns typical, +0.064 ns fast (first pass -1.128 ns, 35 endpoints)
+   * - clocks
+     - open: clock slew at the typical corner 268.3 ps (at most 150) at 20 of 14,303 clock pins; port skew in shift 1.260 ns (at most 1.2) at ``u_spi_slave.addr[0]``, clocked at 1.513 ns against a mean of 2.773 ns
+   * - electrical
+     - open: 2.687 ns (at most 2.507) on 15 pins of the net that drives the link clock mux select, with four antenna diodes; ``u_ring2``'s address slew and the 16-load gated roots of the first pass are gone
+   * - constrained
+     - fail: ``clk_link`` to ``clk_core`` paths into five chain-head SCD pins and ``clk_link`` to ``spi_sck`` into ``u_spi_slave.miso`` SCD have no bound
+   * - crossings
+     - fail: ``smp_data[4]`` reads as asynchronous into ``u_link_rx.link_byte[4]``
+   * - rtl
+     - fail: ``u_deinterleaver.dint0_addr[2:8]`` still differ; ten ``u_dfe.u_slicer.metric`` registers have no partner
+   * - drc, lvs
+     - not run on a GDS in this run (see above)
+   * - passing
+     - bench, coverage, mutants, gatesim, size, equiv, structure, placement, macros, grid, routing (no violation), antenna, power (78.4 mW in the workload, typical corner), IR (0.24%, 2.9 mV), corners, parasitics, sdc, exceptions, goals
+
+Setup and hold now pass in every mode at every corner. The registered excess and channel record removed the first pass's worst paths, the fitted parasitics let the tree and global-route repair see most of what sign-off sees, and the shift-mode hold repair left the ECO one endpoint.
+
+Causes of what is open
+----------------------
+
+- ``constrained`` and ``crossings`` both come from ``efa96da``'s false path from the scan pads to the chain heads (``set_false_path -setup -from smp_data -to`` the heads' SCD pins). In func the pads are timed against ``clk_link``, so the paths from them into the ``clk_core`` and ``spi_sck`` chain heads are crossings, and the false path overrides their ``set_max_delay`` bound. It also leaves ``smp_data[4]`` with no timed path to its ``clk_link`` chain head, so the crossing check takes that input as asynchronous. The fix is to drop the pad false path and let the crossing bounds time these paths (8 ns from the pad), with a ``clk_link`` to ``spi_sck`` bound for ``u_spi_slave.miso``. It changes ``func.sdc``, which every stage reads, so it needs a full run and was not made in this session.
+- The shift port skew moved from ``u_spi_slave.miso`` (late) to ``u_spi_slave.addr[0]`` (early). The tree stage put the SPI clock mux's ``clk_core`` input on a net at 1.305 ns, aiming at the median of the core registers, but the port registers' mean is set by the link registers, so the SPI flops now arrive 1.26 ns early. The tap should aim at the port registers' mean.
+- The select net of the link clock mux is tied by case analysis in every mode, so the flow's repair, which releases the test pins, still sees it, but the four diodes that antenna repair put on it after global route were never buffered.
