@@ -308,6 +308,39 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - not read
      -
      -
+   * - run A, second full pass
+     - ``d758bd5``
+     - global route
+     - -0.118 (report mixed with shift constraints)
+     -
+     - +0.073
+     - 0
+     - not run
+     - 2.248
+     - 52%
+     -
+   * - run A
+     - ``d758bd5``
+     - ECO, sign-off
+     - +0.026 (sign-off)
+     - 0
+     - +0.054 (fast), +0.182 (slow)
+     - 0
+     - not run
+     -
+     -
+     -
+   * - run B
+     - ``7c60793``
+     - global route, stopped in detailed route
+     - -0.056
+     - -0.31
+     - +0.099
+     - 0
+     - not run
+     -
+     -
+     -
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -324,6 +357,8 @@ Records
 - Clock tree and global route in the pilot folder, and the correlation unit's one-stage multipliers (``08_tree_and_global_route.rst``).
 - Stream, seal ring, fill and DRC on a trial database (``09_gds_trial.rst``).
 - The first full pass from a clean checkout, with the extraction calibration and the ECO trial (``10_first_full_pass.rst``).
+- Parasitic correlation of the flow's estimate against sign-off's extraction (``11_parasitic_correlation.rst``).
+- The second full pass, runs A and B, with the mode change inside a stage (``12_second_full_pass.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
-The picture in ``doc/layout.png`` shows the final database of the first full pass (``9d97832``). ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
+The picture in ``doc/layout.png`` shows the final database of the second full pass (run A, ``d758bd5``). ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
