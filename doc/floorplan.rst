@@ -333,6 +333,24 @@ To see its effect before that run, we analysed copies of the sign-off's final da
 
 Scaled to the workload's 64 mA a rail, the largest VSS pad would carry about 10.6 mA instead of 15.5 mA. This is an estimate until the next sign-off run measures it.
 
+.. list-table:: Supply pads in the sign-off of run A (``d758bd5``), with the stubs, ``scripts/check_em.py``
+   :header-rows: 1
+
+   * - activity
+     - VDD pads
+     - VSS pads
+     - north and south share
+   * - functional, 65.3 mA a rail
+     - 7.04 to 8.90 mA (0.03 of the limit)
+     - 6.26 to 10.24 mA (0.28 at ``u_pad_vss_west1``)
+     - VDD 49%, VSS 42%
+   * - BIST, 72.3 mA a rail
+     - 8.68 to 9.61 mA (0.04)
+     - 7.24 to 11.39 mA (0.31 at ``u_pad_vss_west1``)
+     - VSS 42%
+
+The north and south pads now carry 6.3 to 8.9 mA against 1.5 to 2.4 mA before the stubs, and the check passes every pad and every grid layer in both activities (worst Metal1 at 0.37 of its limit).
+
 Placement
 ---------
 
