@@ -98,3 +98,28 @@ Causes of what is open
 - ``constrained`` and ``crossings`` both come from ``efa96da``'s false path from the scan pads to the chain heads (``set_false_path -setup -from smp_data -to`` the heads' SCD pins). In func the pads are timed against ``clk_link``, so the paths from them into the ``clk_core`` and ``spi_sck`` chain heads are crossings, and the false path overrides their ``set_max_delay`` bound. It also leaves ``smp_data[4]`` with no timed path to its ``clk_link`` chain head, so the crossing check takes that input as asynchronous. The fix is to drop the pad false path and let the crossing bounds time these paths (8 ns from the pad), with a ``clk_link`` to ``spi_sck`` bound for ``u_spi_slave.miso``. It changes ``func.sdc``, which every stage reads, so it needs a full run and was not made in this session.
 - The shift port skew moved from ``u_spi_slave.miso`` (late) to ``u_spi_slave.addr[0]`` (early). The tree stage put the SPI clock mux's ``clk_core`` input on a net at 1.305 ns, aiming at the median of the core registers, but the port registers' mean is set by the link registers, so the SPI flops now arrive 1.26 ns early. The tap should aim at the port registers' mean.
 - The net that drives the link clock mux select carries four antenna diodes, which the global-route stage placed after its slew repair. Why the ECO's repair left the net has not been found.
+
+Own checks and BIST activity
+----------------------------
+
+The second sign-off run, power and IR in BIST activity, passed: 86.9 mW at the typical corner and 0.24% (2.9 mV) of drop. The own checks on run A's final database all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan
+     - PASS, utilization 52.0% (cells 2.249 mm2, macros 1.351 mm2), every pad placed as ``doc/pads.csv`` lists it, no shape in the keep-out
+   * - macro paths
+     - PASS, 2,520 macro pins at least 0.43 ns, worst read path 1.361 ns at ``u_dint1``
+   * - scan
+     - PASS, 8 chains of 1,785 or 1,786 flops (0.06% apart), 14,282 scan flops
+   * - scan shift simulation
+     - PASS, every chain
+   * - four-state simulation
+     - PASS, no unknown control output after reset
+   * - electromigration
+     - PASS, every grid layer and every supply pad in both activities (worst pad 0.31 of its limit)
+
+The first attempt at the floorplan check failed to start, because it ran beside the gds stage and both updated the stage hashes at once (``rm: cannot remove 'build/flow/1_synth.sha.new'``). It passed when run alone.
