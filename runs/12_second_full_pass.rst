@@ -123,3 +123,40 @@ The second sign-off run, power and IR in BIST activity, passed: 86.9 mW at the t
      - PASS, every grid layer and every supply pad in both activities (worst pad 0.31 of its limit)
 
 The first attempt at the floorplan check failed to start, because it ran beside the gds stage and both updated the stage hashes at once (``rm: cannot remove 'build/flow/1_synth.sha.new'``). It passed when run alone.
+
+Clock trees and cell growth
+---------------------------
+
+``make reports`` on run A's final database and sign-off's SPEF files (``scripts/clock_tree_report.tcl``), late arrival at the clock pins in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and group
+     - func, slow: min, median, max (skew)
+     - func, fast: min, median, max (skew)
+   * - ``clk_core``, ungated registers (5,468)
+     - 2.721, 3.004, 3.263 (0.542)
+     - 1.201, 1.328, 1.505 (0.305)
+   * - ``clk_core``, gated registers (8,366 behind 191 gates)
+     - 2.459, 2.846, 3.576 (1.117)
+     - 1.084, 1.278, 1.700 (0.616)
+   * - ``clk_core``, SRAM ``A_CLK`` (9)
+     - 2.702, 2.787, 2.938 (0.236)
+     - 1.185, 1.235, 1.334 (0.149)
+   * - ``clk_link`` (432)
+     - 2.695, 2.740, 3.147 (0.452)
+     - 1.068, 1.092, 1.299 (0.231)
+   * - ``spi_sck`` (37)
+     - 1.065, 1.073, 2.496 (1.431)
+     - 0.451, 0.455, 1.479 (1.028)
+   * - shift: link registers behind their mux (432)
+     - 2.592, 2.638, 3.045 (0.452)
+     - 1.030, 1.054, 1.261 (0.231)
+   * - shift: SPI registers behind their mux (37)
+     - 1.592, 1.600, 3.011 (1.418)
+     - 0.716, 0.720, 1.745 (1.029)
+
+The ``clk_core`` registers now span 2.46 to 3.58 ns at the slow corner, against 1.22 to 3.79 ns in the first pass, and the link registers behind their mux in shift sit at the core's median instead of 0.8 to 1.1 ns after it. The SPI registers behind their mux are now 1.3 ns early, which is the open port skew. The worst gate (lane 1's ``u_gate_1``, 228 registers) has 0.425 ns of skew among its own registers. The macros' ``A_CLK`` lies 0.1 to 0.2 ns before the ungated median because each macro's clock is taken two levels above its earliest capture register, so that read data leaves the macro early enough for its capture (macro read paths at least 1.36 ns).
+
+Cell area grew 21.1% from global placement to the final database (1.857 to 2.249 mm2, ``build/reports/cell_growth.txt``): clock tree buffers 11.0% (5,222 cells), hold buffers 7.4% (8,420), repair buffers 2.2%, resizing 0.35% and antenna diodes 0.11%. The first pass grew 20.6%. The tree is the largest part, and its buffers average 39 um2, so a tree built with smaller leaf buffers is the next place to look. The hold buffers mostly serve the SRAM inputs, which need up to 1.4 ns of hold at the slow corner.
