@@ -399,6 +399,41 @@ The figures come from the sixth placement (``make place`` on ``4b7f38e`` with th
 
 The repair sized 110 cells up and swapped pins on 56, and took 40 s. Hold is left to the clock-tree stage. The runs and their records are in ``runs/``. A trial global route of the second placement (Metal2 to Metal5, layer adjustment 0.3) ended with no overflow, using 26% of the tracks on Metal2 and Metal3 and 9.1 m of wire.
 
+Clock tree
+----------
+
+The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the registers' tree and lets the builder balance gated against ungated sinks, splits any clock net of more than 8 loads, and takes each macro's clock two levels above its earliest capture register, so that read data leaves the macro early. In test mode each clock mux takes ``clk_core`` from the net whose arrival, with the mux and its own tree, meets the median of the ungated core registers. The figures below come from the final database of run A (``d758bd5``) on sign-off's extraction (``make reports``), late arrival at the clock pins at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - func: min, median, max (ns)
+     - skew (ns)
+   * - ``clk_core`` ungated registers
+     - 2.721, 3.004, 3.263
+     - 0.542
+   * - ``clk_core`` gated registers, 191 gates
+     - 2.459, 2.846, 3.576
+     - 1.117
+   * - SRAM ``A_CLK``
+     - 2.702, 2.787, 2.938
+     - 0.236
+   * - ``clk_link``
+     - 2.695, 2.740, 3.147
+     - 0.452
+   * - ``spi_sck``
+     - 1.065, 1.073, 2.496
+     - 1.431
+   * - shift, link registers behind their mux
+     - 2.592, 2.638, 3.045
+     - 0.452
+   * - shift, SPI registers behind their mux
+     - 1.592, 1.600, 3.011
+     - 1.418
+
+The SPI registers behind their mux arrive 1.3 ns before the others in shift, which breaks the 1.2 ns port skew (the tap aims at the core median, but the SPI flops have less tree behind the mux than the link flops). The tap should aim at the port registers' mean.
+
 Floorplan check
 ---------------
 
