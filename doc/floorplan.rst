@@ -432,7 +432,7 @@ The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the re
      - 1.592, 1.600, 3.011
      - 1.418
 
-The SPI registers behind their mux arrive 1.3 ns before the others in shift, which breaks the 1.2 ns port skew (the tap aims at the core median, but the SPI flops have less tree behind the mux than the link flops). The tap should aim at the port registers' mean.
+The SPI registers behind their mux arrive 1.3 ns before the others in shift, which breaks the 1.2 ns port skew. At the tree stage the tap was chosen on placement parasitics (1.305 ns at the tap and 0.810 ns behind the mux, against a core median of 2.203 ns), and on the final database these flops arrive at 1.6 ns against a median of 2.9 ns. The tap should be chosen again after the tree's repair, against the port registers' mean.
 
 Floorplan check
 ---------------

@@ -96,7 +96,7 @@ Causes of what is open
 ----------------------
 
 - ``constrained`` and ``crossings`` both come from ``efa96da``'s false path from the scan pads to the chain heads (``set_false_path -setup -from smp_data -to`` the heads' SCD pins). In func the pads are timed against ``clk_link``, so the paths from them into the ``clk_core`` and ``spi_sck`` chain heads are crossings, and the false path overrides their ``set_max_delay`` bound. It also leaves ``smp_data[4]`` with no timed path to its ``clk_link`` chain head, so the crossing check takes that input as asynchronous. The fix is to drop the pad false path and let the crossing bounds time these paths (8 ns from the pad), with a ``clk_link`` to ``spi_sck`` bound for ``u_spi_slave.miso``. It changes ``func.sdc``, which every stage reads, so it needs a full run and was not made in this session.
-- The shift port skew moved from ``u_spi_slave.miso`` (late) to ``u_spi_slave.addr[0]`` (early). The tree stage put the SPI clock mux's ``clk_core`` input on a net at 1.305 ns, aiming at the median of the core registers, but the port registers' mean is set by the link registers, so the SPI flops now arrive 1.26 ns early. The tap should aim at the port registers' mean.
+- The shift port skew moved from ``u_spi_slave.miso`` (late) to ``u_spi_slave.addr[0]`` (early). The tree stage put the SPI clock mux's ``clk_core`` input on a net at 1.305 ns, with 0.810 ns of tree behind the mux, against a core median of 2.203 ns on placement parasitics. On the final database the SPI flops arrive at 1.6 ns against a median of 2.9 ns, so the choice made before the tree's repair did not hold. The tap should be chosen again after the repair, against the port registers' mean.
 - The net that drives the link clock mux select carries four antenna diodes, which the global-route stage placed after its slew repair. Why the ECO's repair left the net has not been found.
 
 Own checks and BIST activity
