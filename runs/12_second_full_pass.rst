@@ -160,3 +160,16 @@ Clock trees and cell growth
 The ``clk_core`` registers now span 2.46 to 3.58 ns at the slow corner, against 1.22 to 3.79 ns in the first pass, and the link registers behind their mux in shift sit at the core's median instead of 0.8 to 1.1 ns after it. The SPI registers behind their mux are now 1.3 ns early, which is the open port skew. The worst gate (lane 1's ``u_gate_1``, 228 registers) has 0.425 ns of skew among its own registers. The macros' ``A_CLK`` lies 0.1 to 0.2 ns before the ungated median because each macro's clock is taken two levels above its earliest capture register, so that read data leaves the macro early enough for its capture (macro read paths at least 1.36 ns).
 
 Cell area grew 21.1% from global placement to the final database (1.857 to 2.249 mm2, ``build/reports/cell_growth.txt``): clock tree buffers 11.0% (5,222 cells), hold buffers 7.4% (8,420), repair buffers 2.2%, resizing 0.35% and antenna diodes 0.11%. The first pass grew 20.6%. The tree is the largest part, and its buffers average 39 um2, so a tree built with smaller leaf buffers is the next place to look. How the hold buffers divide among the SRAM inputs, which need up to 1.4 ns of hold at the slow corner, and the other endpoints was not measured.
+
+Decks on run A's GDS
+--------------------
+
+``signoff run signoff/pipirima.toml --only drc,lvs --out build/signoff/decks`` started at 03:33 on the GDS that the gds stage wrote with the new fill (259 MB). The gds stage's keep-out check passed (no fill and no metal below TopMetal1 in the keep-out, 38.8 um2 of NWell and 11.3 um2 of pSD from the edge cells reported). The DRC decks ended with no marker in the front-end, back-end, well and density tables, beside the 951 ``Pad.fR`` markers inside the kit's pads, which the command notes and does not count:
+
+::
+
+   KLayout DRC run for tables 'main' completed in 1819.46 seconds        back.lyrdb    951 items, all Pad.fR_*
+   KLayout DRC run for tables 'nwell nbulay' completed in 1387.85 seconds wells.lyrdb  0 items
+   KLayout DRC run for density table completed in 2463.22 seconds        density.lyrdb 0 items
+
+Density therefore passes, where the first pass failed M2.j and 28 window rules. Magic's extraction for lvs had not ended at 04:30, an hour after it started, so the decks run has no verdict and lvs has not been judged on the new fill.
