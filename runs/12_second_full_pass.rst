@@ -172,4 +172,4 @@ Decks on run A's GDS
    KLayout DRC run for tables 'nwell nbulay' completed in 1387.85 seconds wells.lyrdb  0 items
    KLayout DRC run for density table completed in 2463.22 seconds        density.lyrdb 0 items
 
-The command's verdict on the DRC was ``PASS  drc          3 of 3 items passed, 3206 s``, with the note that the kit's extra rules were not run (``decks.extra_rules`` is false over 10,000 cells). Density therefore passes, where the first pass failed M2.j and 28 window rules. Magic's extraction for lvs had not ended at 04:30, an hour after it started, so the decks run has no verdict and lvs has not been judged on the new fill.
+The command's verdict on the DRC was ``PASS  drc          3 of 3 items passed, 3206 s``, with the note that the kit's extra rules were not run (``decks.extra_rules`` is false over 10,000 cells). Density therefore passes, where the first pass failed M2.j and 28 window rules. LVS on the same GDS, new fill included, passed after 78 minutes (``PASS  lvs          22 of 22 items passed, 4657 s``), with the macros, bond pads, pad cells and I/O fillers as black boxes. The decks run ended ``SIGNOFF PARTIAL`` with both of its checks passed.
