@@ -36,10 +36,15 @@ foreach pin [get_fanout -from $scan_inputs -endpoints_only] {
     lappend chain_heads $pin
   }
 }
-# Setup from the scan inputs to the first SCD of each chain is not checked either, for the same reason. These
-# paths exist only once the chains are stitched, so the exception is made only when they are found.
+# The scan inputs are link inputs, timed against clk_link. A chain whose first flop is a clk_core or spi_sck flop
+# therefore starts with a crossing from the pad, which the crossing bounds below would hold to 8 ns from the
+# clk_link edge, 2 ns less than the input delay. These paths are never captured in this mode, but they stay
+# bounded: the input delay of 10 ns plus the 8 ns of the crossing bounds, which keeps the wire from the pad to the
+# chain head as short as any crossing. A chain that starts on a clk_link flop falls under the scan-data exception
+# above, as a step within one clock. These paths exist only once the chains are stitched, so the bound is made only when they are found.
 if {[llength $chain_heads] > 0} {
-  set_false_path -setup -from $scan_inputs -to $chain_heads
+  set_max_delay 18.0 -ignore_clock_latency -from $scan_inputs -through $chain_heads \
+    -to [get_clocks {clk_core spi_sck}]
 }
 
 # BOARD

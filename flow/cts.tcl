@@ -93,6 +93,92 @@ foreach net [$block getNets] {
 utl::info FLW 202 "$split_count clock buffers added to split nets of more than 8 loads"
 estimate_parasitics -placement
 
+# LONG CLOCK LEAVES
+# The builder can give one leaf buffer registers that lie far apart: in solver lane 1 a leaf buffer at y 1659 um
+# fed a register at y 1811 um and three at y 2442 um, and the far clock pins read 268 ps of slew at the typical
+# corner, where the specification allows 150 ps. On run A's final database the clock pins over 150 ps were 286
+# to 800 um from their buffer, and those at 125 um or less were under it. Each clock buffer's register and clock
+# gate loads more than 150 um from it are grouped by position, and each group gets a buffer of the same cell at
+# its centre. The new buffer is fed from the leaf buffer's own input where that net has room under the fanout
+# limit of 8, so that the group keeps its depth in the tree, and from the leaf net otherwise.
+set far_limit [expr {150 * $dbu}]
+proc manhattan {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set far_buffers 0
+set far_loads 0
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {![is_clock_buffer $driver]} {
+    continue
+  }
+  set origin [inst_centre $driver]
+  set far {}
+  foreach load [net_loads $net] {
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[manhattan $origin [inst_centre [$load getInst]]] > $far_limit} {
+      lappend far $load
+    }
+  }
+  if {$far eq ""} {
+    continue
+  }
+  # Groups: each takes the loads within the limit of its first load, at most 8.
+  set groups {}
+  while {[llength $far] > 0} {
+    set seed [inst_centre [[lindex $far 0] getInst]]
+    set group {}
+    set rest {}
+    foreach load $far {
+      if {[llength $group] < 8 && [manhattan $seed [inst_centre [$load getInst]]] <= $far_limit} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+  set parent [[$driver findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    set feed $net
+    if {$parent ne "NULL" && [llength [net_loads $parent]] < 8} {
+      set feed $parent
+    }
+    set name "[$driver getName]_far$index"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set branch [odb::dbNet_create $block clknet_$name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [inst_centre [$load getInst]] x y
+      $load disconnect
+      $load connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+    incr far_loads [llength $group]
+    incr index
+  }
+}
+utl::info FLW 205 "$far_buffers clock buffers added for $far_loads loads more than 150 um from their clock buffer"
+estimate_parasitics -placement
+
 # MACRO CLOCK FEED
 # Each macro gets its own buffer at its clock pin, fed two tree levels above its earliest capture register,
 # so the macro is clocked about one buffer ahead of its read data's capture. The address and write-data

@@ -11,8 +11,9 @@ source [file join [file dirname [info script]] layers.tcl]
 set_signal_layers
 
 # PARASITICS
-# Sign-off extracted the routed wires in a run of its own, with the kit's rules and via resistances at each
-# corner, so the repair sees the slack that sign-off will judge.
+# The routed wires were extracted in a session of its own (flow/extract.tcl), with the kit's rules, the
+# technology LEF's cut resistances and sign-off's corner scales, so the repair sees the slack that sign-off will
+# judge.
 set parasitics $::env(FLOW_DIR)/${from}_parasitics/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef

@@ -22,11 +22,12 @@ SCAN_INPUTS = $(FLOW_DIR)/4_place.sha flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_DIR)/4_scan.sha flow/cts.tcl constraints/shift.sdc constraints/bist.sdc
 GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/grt.tcl flow/layers.tcl constraints/shift.sdc constraints/bist.sdc
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl flow/layers.tcl
-ECO_INPUTS = $(FLOW_DIR)/5_2_route.sha flow/eco.tcl flow/timing_report.tcl flow/layers.tcl signoff/pipirima.toml \
-             constraints/shift.sdc
+ECO_INPUTS = $(FLOW_DIR)/5_2_route.sha flow/eco.tcl flow/timing_report.tcl flow/layers.tcl flow/extract.tcl \
+             flow/extract_rc.tcl constraints/shift.sdc
 FINAL_INPUTS = $(FLOW_DIR)/5_3_eco.sha flow/final.tcl
 GDS_INPUTS = $(FLOW_DIR)/6_final.sha flow/gds.tcl flow/stream.py flow/fill.py flow/outline.tcl
-HANDOFF_INPUTS = $(FLOW_DIR)/6_gds.sha flow/handoff.tcl flow/handoff_corner.tcl $(wildcard constraints/*.sdc)
+HANDOFF_INPUTS = $(FLOW_DIR)/6_gds.sha flow/handoff.tcl flow/handoff_corner.tcl flow/extract_rc.tcl \
+                 $(wildcard constraints/*.sdc)
 
 define update_hash
 	@mkdir -p $(FLOW_DIR)
@@ -102,26 +103,26 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.sha | $(FLOW_DIR)/5_1_grt.odb $
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route.tcl) RUN_LOG_NAME_STEM=5_2_route
 
 # ECO
-# The repair times the routed wires on sign-off's own extraction, made by a run of the parasitics group on the
-# stage's database before each pass and after the last. Only the SPEF files of that run are used, and a missing
-# one stops the stage. The first pass repairs in functional mode, the second in scan shift, where the link and
-# SPI flops take clk_core behind their clock muxes and need hold delay that the functional constraints do not
-# ask for.
-define signoff_parasitics
-	signoff run signoff/pipirima.toml --only parasitics -D layout=$(FLOW_DIR)/$(1) --out $(FLOW_DIR)/$(1)_parasitics \
-	  > $(FLOW_DIR)/$(1)_parasitics.log 2>&1; \
-	test -s $(FLOW_DIR)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef && \
+# The repair times the routed wires on an extraction of the stage's database before each pass and after the
+# last, made in a session of its own with the kit's rules and the technology LEF's cut resistances, at sign-off's
+# corner scales (flow/extract_rc.tcl). A missing SPEF stops the stage. Sign-off's own parasitics run times
+# every mode and corner as well, over 40 minutes a call on this design, so the flow no longer calls it. The first
+# pass repairs in functional mode, the second in scan shift, where the link and SPI flops take clk_core behind
+# their clock muxes and need hold delay that the functional constraints do not ask for.
+define extract_parasitics
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=$(1)_extract EXTRACT_STAGE=$(1)
+	test -s $(FLOW_DIR)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
 	test -s $(FLOW_DIR)/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
 endef
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha | $(FLOW_DIR)/5_2_route.odb $(SRAM_VIEWS)
-	$(call signoff_parasitics,5_2_route)
+	$(call extract_parasitics,5_2_route)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=5_3_eco_before EXTRACT_STAGE=5_2_route
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_func ECO_FROM=5_2_route ECO_TO=5_3_eco_func
-	$(call signoff_parasitics,5_3_eco_func)
+	$(call extract_parasitics,5_3_eco_func)
 	$(ORFS) FLOW_SDC=$(abspath constraints/shift.sdc) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
 	  RUN_LOG_NAME_STEM=5_3_eco_shift ECO_FROM=5_3_eco_func ECO_TO=5_3_eco
-	$(call signoff_parasitics,5_3_eco)
+	$(call extract_parasitics,5_3_eco)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=5_3_eco_after EXTRACT_STAGE=5_3_eco
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha | $(FLOW_DIR)/5_3_eco.odb $(SRAM_VIEWS)

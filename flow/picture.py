@@ -18,9 +18,17 @@ options.lefdef_config.lef_files = [
 ]
 options.lefdef_config.macro_resolution_mode = 1
 
-view = lay.LayoutView()
+view = lay.LayoutView(True)
 view.load_layout(os.path.join(flow_dir, stage + ".def"), options, True)
 view.set_config("text-visible", "false")
+
+# The core's filler cells would hide the rows and the keep-out, so they are taken out of the drawing.
+layout = view.cellview(0).layout()
+top = layout.top_cell()
+fillers = [inst for inst in top.each_inst() if layout.cell(inst.cell_index).name.startswith("sg13g2_fill_")]
+for inst in fillers:
+    inst.delete()
+print(f"{len(fillers)} filler cells left out of the picture")
 view.max_hier()
 
 # The TopMetal straps would cover the cells, so only the layers up to Metal5 are drawn.

@@ -59,7 +59,7 @@ proc report_modes {reports} {
   foreach mode {func shift bist} {
     read_mode $::env(FLOW_ROOT)/constraints/$mode.sdc
     puts $out [format "mode %-5s setup %8.3f ns  hold %8.3f ns  setup TNS %10.3f ns" $mode \
-      [expr {1e9 * [sta::worst_slack -max]}] [expr {1e9 * [sta::worst_slack -min]}] [expr {1e9 * [sta::total_negative_slack -max]}]]
+      [sta::worst_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -max]]
   }
   close $out
   read_mode $::env(FLOW_SDC)
