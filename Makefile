@@ -69,11 +69,15 @@ own-xprop:
 	XPROP_WORK=build/own-checks/xprop scripts/xprop_sim.sh $(FINAL_ODB)
 
 # REPORTS
-# Clock insertion delay and skew per mode and corner, one corner a session, on sign-off's extraction, and the
-# growth of cell area from global placement to the final database by cell class.
+# Clock insertion delay and skew per mode and corner, one corner a session, on sign-off's extraction, the
+# growth of cell area from global placement to the final database by cell class, and the hand-off's timing and
+# IR summaries from the two sign-off runs.
 REPORT_DIR = build/reports
-.PHONY: reports clock-tree-report cell-growth
-reports: clock-tree-report cell-growth
+.PHONY: reports clock-tree-report cell-growth release-reports
+reports: clock-tree-report cell-growth release-reports
+
+release-reports:
+	python3 scripts/release_reports.py $(SIGNOFF_OUT) $(SIGNOFF_OUT)-bist --out $(REPORT_DIR)
 
 clock-tree-report: | $(SRAM_VIEWS)
 	mkdir -p $(REPORT_DIR)
