@@ -102,12 +102,13 @@ lassign [$spi_mux getLocation] mux_x mux_y
 set best {}
 foreach net $core_nets {
   set loads [net_loads $net]
-  if {[llength $loads] >= 8 || $net eq [$spi_input getNet]} {
+  set driver [net_driver $net]
+  if {$loads eq "" || [llength $loads] >= 8 || $driver eq "NULL" || $net eq [$spi_input getNet]} {
     continue
   }
   set arrival [get_property [get_pins [[lindex $loads 0] getName]] arrival_max_rise]
   set miss [expr {abs($arrival - $want)}]
-  lassign [[[net_driver $net] getInst] getLocation] x y
+  lassign [[$driver getInst] getLocation] x y
   set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
   set key [expr {$miss <= 0.1 ? $distance : 1e12 + $miss}]
   if {$best eq "" || $key < [lindex $best 0]} {
