@@ -24,14 +24,17 @@ early: global-place
 	$(SIGNOFF) --early $(FLOW_DIR)/4_1_global_place.odb --out $(EARLY_OUT)
 
 # FULL SIGN-OFF
-# Every check in every mode and corner, then power and IR again in BIST activity, then the project's own checks.
-# Each part runs whatever the one before it gave, and the target fails if any of them failed.
+# Every check in every mode and corner, beside power and IR again in BIST activity, then the project's own
+# checks. Each part runs whatever the one before it gave, and the target fails if any of them failed.
 # SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, for a run that is to be committed.
 SIGNOFF_RECORD ?=
 signoff: gds handoff handoff-read
-	status=0; \
+	status=0; mkdir -p $(dir $(SIGNOFF_OUT)); \
+	$(SIGNOFF) --only power,ir -D activity=bist -D activity_mode=bist --out $(SIGNOFF_OUT)-bist \
+	  > $(SIGNOFF_OUT)-bist.log 2>&1 & bist=$$!; \
 	$(SIGNOFF) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
-	$(SIGNOFF) --only power,ir -D activity=bist -D activity_mode=bist --out $(SIGNOFF_OUT)-bist || status=1; \
+	wait $$bist || status=1; \
+	cat $(SIGNOFF_OUT)-bist.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k reports || status=1; \
 	exit $$status

@@ -118,11 +118,12 @@ foreach net $core_nets {
 utl::info FLW 206 [format \
   "SPI registers %d at %.3f to %.3f ns, core median %.3f ns, mux input at %.3f ns wants %.3f ns" \
   $spi_count $spi_min $spi_max $core_median $now $want]
+# The moved input is routed by a second global route of the whole design, which takes about a minute. Routed
+# incrementally, the next estimate after the mode change stopped with EST-0104 (inconsistent parasitics state).
 if {$best ne ""} {
-  global_route -start_incremental
   $spi_input disconnect
   $spi_input connect [lindex $best 1]
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion
   estimate_parasitics -global_routing
   lassign [spi_span $spi_mux $half] spi_min spi_max spi_count
   utl::info FLW 207 [format "SPI clock mux input on %s (%.3f ns): SPI registers at %.3f to %.3f ns" \
