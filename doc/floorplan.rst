@@ -402,7 +402,9 @@ The repair sized 110 cells up and swapped pins on 56, and took 40 s. Hold is lef
 Clock tree
 ----------
 
-The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the registers' tree and lets the builder balance gated against ungated sinks, splits any clock net of more than 8 loads, and takes each macro's clock two levels above its earliest capture register, so that read data leaves the macro early. In test mode each clock mux takes ``clk_core`` from the net whose arrival, with the mux and its own tree, meets the median of the ungated core registers. The figures below come from the final database of run A (``d758bd5``) on sign-off's extraction (``make reports``), late arrival at the clock pins at the slow corner.
+The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the registers' tree and lets the builder balance gated against ungated sinks, and splits any clock net of more than 8 loads. A register or clock gate more than 150 um from its leaf buffer gets a buffer of its own beside it, fed from the leaf buffer's input, because the builder sometimes gives one leaf registers that lie hundreds of microns apart (run A read 268 ps of clock slew at the typical corner at pins 286 to 800 um from their buffer, against 150 ps). Each macro's clock is taken two levels above its earliest capture register, so that read data leaves the macro early.
+
+In test mode each clock mux takes ``clk_core`` from the tree. The tree stage places the link mux's input on placement parasitics, so that the link registers meet the median of the ungated core registers. The SPI mux's input is chosen again at global route, on the router's parasitics, because the choice made at the tree stage did not hold (run A's SPI registers arrived at 1.6 ns against a core median of 2.9 ns). It goes to the core tree net that puts the middle of the SPI registers' span, from the rising-edge registers to the falling-edge ``miso`` register, on the median of the core registers, so that both ends stay within the 1.2 ns port skew.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/3_pdn.sha flow/global_place.tcl
 PLACE_INPUTS = $(FLOW_DIR)/4_1_global_place.sha flow/place.tcl
 SCAN_INPUTS = $(FLOW_DIR)/4_place.sha flow/scan_stitch.tcl
 CTS_INPUTS = $(FLOW_DIR)/4_scan.sha flow/cts.tcl constraints/shift.sdc constraints/bist.sdc
-GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/grt.tcl flow/layers.tcl constraints/shift.sdc constraints/bist.sdc
+GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/tap.tcl flow/grt.tcl flow/layers.tcl constraints/shift.sdc constraints/bist.sdc
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl flow/layers.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_2_route.sha flow/eco.tcl flow/timing_report.tcl flow/layers.tcl flow/extract.tcl \
              flow/extract_rc.tcl constraints/shift.sdc
@@ -98,6 +98,7 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.sha | $(FLOW_DIR)/4_place.odb $(SRAM_
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha | $(FLOW_DIR)/4_scan.odb $(SRAM_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=5_cts
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha | $(FLOW_DIR)/5_cts.odb $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/tap.tcl) RUN_LOG_NAME_STEM=5_1_tap
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/grt.tcl) RUN_LOG_NAME_STEM=5_1_grt
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.sha | $(FLOW_DIR)/5_1_grt.odb $(SRAM_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route.tcl) RUN_LOG_NAME_STEM=5_2_route
