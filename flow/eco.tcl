@@ -26,10 +26,20 @@ if {$setup_before < 0.0 || $hold_before < 0.0} {
   # REPAIR
   # Only new and resized cells may move, so every other cell is locked through legalization, and only the
   # nets of the cells that changed lose their wires.
+  # An instance counts as changed when its master or any pin's net differs afterwards, because the repair's
+  # pin swaps keep the master, and their nets' old wires would still end on the swapped pins.
   set block [ord::get_db_block]
-  set masters_before [dict create]
+  proc connections {inst} {
+    set pins [list [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+  }
+  set before [dict create]
   foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [connections $inst]
   }
 
   remove_fillers
@@ -44,7 +54,7 @@ if {$setup_before < 0.0 || $hold_before < 0.0} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [connections $inst]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED

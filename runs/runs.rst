@@ -341,6 +341,83 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      -
      -
      -
+   * - run C1, third full pass
+     - ``2649cf8``
+     - global route, stopped in the SPI tap search
+     - -0.945 after the tree (``5_cts_timing.rpt``)
+     - -4.89
+     - +0.142
+     -
+     - not run
+     - 2.211 (tree)
+     - 51%
+     -
+   * - run C2
+     - ``1b09363``
+     - global route, stopped (EST-0104)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - run C3
+     - ``bbef83a``
+     - global route, stopped (EST-0104 in ``repair_design``)
+     -
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - run C4
+     - ``f85404d`` (stages up to the tree from ``2649cf8``)
+     - global route
+     - -0.143
+     - -1.27
+     - +0.092
+     - 0
+     - not run
+     - 2.261
+     - 52%
+     -
+   * - run C4
+     - ``f85404d``
+     - detailed route, flow extraction
+     - -0.242
+     - -2.42
+     - -0.009
+     - 0
+     - 0
+     -
+     -
+     -
+   * - run C4
+     - ``f85404d``
+     - ECO, flow extraction
+     - -0.064
+     - -0.12
+     - +0.031
+     - 0
+     - 0
+     -
+     -
+     -
+   * - run D, second functional ECO pass on run C4's ECO database
+     - ``f85404d``
+     - ECO trial, not routed (see ``13_third_full_pass.rst``)
+     - +0.014 (repair's own figure)
+     -
+     - +0.031
+     -
+     - not run
+     -
+     -
+     -
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -359,6 +436,7 @@ Records
 - The first full pass from a clean checkout, with the extraction calibration and the ECO trial (``10_first_full_pass.rst``).
 - Parasitic correlation of the flow's estimate against sign-off's extraction (``11_parasitic_correlation.rst``).
 - The second full pass, runs A and B, with the mode change inside a stage (``12_second_full_pass.rst``).
+- The third full pass, run C in four attempts, and the ECO trial D (``13_third_full_pass.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the second full pass (run A, ``d758bd5``). ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
