@@ -407,6 +407,17 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      -
      -
      -
+   * - run C4, sign-off
+     - ``f85404d``
+     - sign-off of the final database
+     - -0.064 (sign-off)
+     - -0.12
+     - +0.031 (slow), +0.033 (fast)
+     - 0
+     - 0
+     - 2.261
+     - 52.2%
+     - 96,261
    * - run D, second functional ECO pass on run C4's ECO database
      - ``f85404d``
      - ECO trial, not routed (see ``13_third_full_pass.rst``)
@@ -439,4 +450,4 @@ Records
 - The third full pass, run C in four attempts, and the ECO trial D (``13_third_full_pass.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
-The picture in ``doc/layout.png`` shows the final database of the second full pass (run A, ``d758bd5``). ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
+The picture in ``doc/layout.png`` shows the final database of the third full pass (run C4, ``f85404d``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
