@@ -152,6 +152,8 @@ module deinterleaver (
   logic        read_load;
   logic        read_start;
   logic [3:0]  read_first_ch;
+  logic [8:0]  read_first_base;
+  logic [8:2]  read_base;        // first word of read_ch, a multiple of four
   logic [10:0] read_index;
   logic [2:0]  read_flight;
   logic [2:0][3:0] read_flight_lane;
@@ -170,6 +172,7 @@ module deinterleaver (
     end
   end
 
+  assign read_first_base = channel_base(read_first_ch);
   assign read_start = !read_active && (pending != 12'd0);
   assign read_load = read_active && !read_all_issued && (read_issued != 5'd16) && port_free && !write_want;
   assign read_index = value_index({read_row, read_col}, read_mod, read_bit);
@@ -219,6 +222,7 @@ module deinterleaver (
     read_flight_lane <= {read_flight_lane[1:0], port_lane_index};
     if (read_start) begin
       read_ch <= read_first_ch;
+      read_base <= read_first_base[8:2];
       read_mod <= block_mod[read_first_ch];
       read_col <= '0;
       read_row <= '0;
@@ -265,7 +269,7 @@ module deinterleaver (
     end else if (read_load) begin
       port_we <= 1'b0;
       port_macro <= read_ch >= 4'd6;
-      dint0_addr <= channel_base(read_ch) + {2'd0, read_index[10:4]};
+      dint0_addr <= {read_base, 2'd0} + {2'd0, read_index[10:4]};
       port_lane_index <= read_index[3:0];
     end
   end
