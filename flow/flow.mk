@@ -109,7 +109,11 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.sha | $(FLOW_DIR)/5_1_grt.odb $
 # corner scales (flow/extract_rc.tcl). A missing SPEF stops the stage. Sign-off's own parasitics run times
 # every mode and corner as well, over 40 minutes a call on this design, so the flow no longer calls it. The first
 # pass repairs in functional mode, the second in scan shift, where the link and SPI flops take clk_core behind
-# their clock muxes and need hold delay that the functional constraints do not ask for.
+# their clock muxes and need hold delay that the functional constraints do not ask for. A third pass repairs
+# functional mode again on the wires that the first two left: in run C4 the first pass sized the worst path
+# from -0.242 ns to +0.009 ns on its estimate, and the reroute of its 45 nets left -0.064 ns. The pass that
+# comes last is a functional one because setup in func is the tightest figure, and a pass that finds no
+# violation keeps the database as it is.
 define extract_parasitics
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=$(1)_extract EXTRACT_STAGE=$(1)
 	test -s $(FLOW_DIR)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
@@ -122,7 +126,9 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha | $(FLOW_DIR)/5_2_route.odb $(S
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_func ECO_FROM=5_2_route ECO_TO=5_3_eco_func
 	$(call extract_parasitics,5_3_eco_func)
 	$(ORFS) FLOW_SDC=$(abspath constraints/shift.sdc) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_3_eco_shift ECO_FROM=5_3_eco_func ECO_TO=5_3_eco
+	  RUN_LOG_NAME_STEM=5_3_eco_shift ECO_FROM=5_3_eco_func ECO_TO=5_3_eco_shift
+	$(call extract_parasitics,5_3_eco_shift)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_func2 ECO_FROM=5_3_eco_shift ECO_TO=5_3_eco
 	$(call extract_parasitics,5_3_eco)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=5_3_eco_after EXTRACT_STAGE=5_3_eco
 
