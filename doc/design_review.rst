@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it and worked only from the requirements and the plan. Each finding below came with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
+The design review of the plan gave the findings below in two rounds, each with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
 
-The status column gives the last result that we have seen. The bench runs and the goal were run on ``d758bd5``, whose RTL, bench and test cases are those of ``d9ba816``, and all 12 runs passed. Items that need a layout stay open until the release run, and the column gives their result in the first full pass (``9d97832``) for reference.
+The status column gives the last result that a run has shown. The bench runs and the goal were run on ``d758bd5``, whose RTL, bench and test cases are those of ``d9ba816``, and all 12 runs passed. Items that need a layout stay open until the release run, and the column gives their result in the first full pass (``9d97832``) for reference.
 
 First review
 ------------

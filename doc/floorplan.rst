@@ -10,7 +10,7 @@ Die and core
 
 The planned size is 96,000 logic cells with two solver lanes, decided at the first synthesis (the specification, Planned size), and the outline below is frozen with the RTL. The sign-off limits hold the die to at most 11,267,100 um2, the 3356.64 um square.
 
-We size the core so that standard cells and macros fill 52% of it at the end of the flow. The macros are fixed at 1.351 mm2 (nine of 784.48 x 191.34 um). The cell area comes from the first synthesis of the full RTL, which gave about 2.8 times the cell area that the architecture had estimated (1.73 mm2 with scan flops, against 0.62 mm2).
+The core is sized so that standard cells and macros fill 52% of it at the end of the flow. The macros are fixed at 1.351 mm2 (nine of 784.48 x 191.34 um). The cell area comes from the first synthesis of the full RTL, which gave about 2.8 times the cell area that the architecture had estimated (1.73 mm2 with scan flops, against 0.62 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ We size the core so that standard cells and macros fill 52% of it at the end of 
 
 The core side is then taken as a whole number of 30.24 um steps, which is 63 sites and 8 rows, so that rows and sites fill it exactly and its corner lies on both track grids. 84 steps give 2540.16 um (52.4% if the allowance holds), closer to the target than 85 steps (51.2%). The die adds 362.88 um on each side: 70 um for the seal ring, 70 um of bond pad, 180 um of pad cell, and 42.88 um between the pads and the core for the core ring.
 
-The first global route on that core measured 2.208 mm2 of cells, so the allowance was short and the utilization came to 55.2%. Cells and macros then need 6.85 mm2 of core at 52%, a side of 2617 um. We take 87 steps, 2630.88 um (51.5% on the same cells), rather than 86 steps, 2600.64 um (52.6%), because detailed routing and its repair still add hold buffers. The die is 3356.64 um square. The first full pass on it measured 51.7% on the final database (cells 2.226 mm2). The floorplan check accepts 48% to 56%. On a database without a clock tree it grows the cell area 1.20 times first, as the cells grew from global placement to the end of that pass (1.849 to 2.226 mm2).
+The first global route on that core measured 2.208 mm2 of cells, so the allowance was short and the utilization came to 55.2%. Cells and macros then need 6.85 mm2 of core at 52%, a side of 2617 um. The core takes 87 steps, 2630.88 um (51.5% on the same cells), rather than 86 steps, 2600.64 um (52.6%), because detailed routing and its repair still add hold buffers. The die is 3356.64 um square. The first full pass on it measured 51.7% on the final database (cells 2.226 mm2). The floorplan check accepts 48% to 56%. On a database without a clock tree it grows the cell area 1.20 times first, as the cells grew from global placement to the end of that pass (1.849 to 2.226 mm2).
 
 Pad ring
 --------
@@ -208,7 +208,7 @@ IR budget
 
 The limit is 3% of 1.2 V on each rail, 36 mV, and the chip is one level, so all of it is ours. The figures below are hand estimates, not an analysis.
 
-- Power. The architecture estimates 40 mW in functional activity and 110 mW in BIST, of which the nine macros take 95 mW. The functional figure was made for 32,000 cells, and the RTL now has about three times as many, so we budget for 150 mW, which is 125 mA on each rail.
+- Power. The architecture estimates 40 mW in functional activity and 110 mW in BIST, of which the nine macros take 95 mW. The functional figure was made for 32,000 cells, and the RTL now has about three times as many, so the grid is budgeted for 150 mW, which is 125 mA on each rail.
 - Pads. Eight pads feed each rail, so each carries about 16 mA on average. The west and east pads also feed their macro column, which puts up to 22 mA on one pad in BIST.
 - Mesh. Six-micron straps at 75.6 um give a sheet resistance of 0.26 ohm a square on TopMetal1 and 0.18 on TopMetal2. Current spreading from a pad into a half plane of about 0.22 ohm a square, out to 500 um from a 35 um feed, drops (I R / pi) ln(500/35), which is 4 mV at 22 mA.
 - Rails. At 35 mW/mm2 a Metal1 rail (0.31 ohm/um) fed every 75.6 um drops less than 0.1 mV, and a Metal5 strap over a macro carries under 1 mA.
@@ -218,7 +218,7 @@ The estimate is therefore about 5 mV on each rail, well inside 36 mV. The curren
 Supply pad electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's I/O library gives no DC current limit for ``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``, so we derive one from each cell's own conductors, measured in the kit's GDS of the cell. Current enters at the bond pad on the cell's outer edge and reaches the supply rails that run through every cell of the pad ring, 140 to 178 um from that edge. The grid's straps land on the TopMetal1 rail. Every conductor in series on that path is rated with the technology LEF's DC current density, per um of width on metals and per cut on vias, as the grid check reads it. The narrowest one is the pad's limit.
+The kit's I/O library gives no DC current limit for ``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``, so one is derived from each cell's own conductors, measured in the kit's GDS of the cell. Current enters at the bond pad on the cell's outer edge and reaches the supply rails that run through every cell of the pad ring, 140 to 178 um from that edge. The grid's straps land on the TopMetal1 rail. Every conductor in series on that path is rated with the technology LEF's DC current density, per um of width on metals and per cut on vias, as the grid check reads it. The narrowest one is the pad's limit.
 
 .. list-table:: Supply pad conductors, bond pad to TopMetal1 rail
    :header-rows: 1
@@ -299,7 +299,7 @@ The limits are therefore 270 mA for a VDD pad and 36.8 mA for a VSS pad. The VSS
      - 17.64 mA (0.07, ``u_pad_vdd_east0``)
      - 18.83 mA (0.51, ``u_pad_vss_west0``)
 
-We ran the check once on a copy of the functional run's VSS currents in which the six resistors into the bond pad of ``u_pad_vss_west1`` carried three times their current. It failed on that pad (46.41 mA, 1.26 of the limit) and on the pad sum.
+The check was run once on a copy of the functional run's VSS currents in which the six resistors into the bond pad of ``u_pad_vss_west1`` carried three times their current. It failed on that pad (46.41 mA, 1.26 of the limit) and on the pad sum.
 
 North and south pads
 ^^^^^^^^^^^^^^^^^^^^
@@ -308,9 +308,9 @@ In that run the north and south pads carried 1.5 to 2.4 mA each, against 13.3 to
 
 Their current therefore ran along the pad ring's own rails, around the corner cells, to the first east or west strap, about 760 to 790 um away. The sign-off currents show it. The 1.25 mA of ``u_pad_vdd_north0`` runs west on the TopMetal1 rail, and about 0.25 mA each on the Metal3 to Metal5 rails. Over that length the TopMetal1 rail alone has about 0.9 ohm, so a few millivolts of grid drop leave those pads with little to carry.
 
-``flow/pdn.tcl`` now adds a stub from each of these pads to its own ring after pdngen. VDD, the outer ring, gets a 65 um TopMetal2 stub onto the pad's TopMetal2 pin. VSS gets TopMetal1 under the VDD ring onto the pad's TopMetal1 rail, in two pieces clear of the VDD straps, with four 25-cut TopVia2 arrays onto the inner ring. We ran the kit's TopVia1, TopMetal1, TopVia2 and TopMetal2 rules on a clip of the final GDS around ``u_pad_vdd_north0`` and ``u_pad_vss_north0``, with and without the stubs, and the stubs added no marker. The change has not yet been through a full run.
+``flow/pdn.tcl`` now adds a stub from each of these pads to its own ring after pdngen. VDD, the outer ring, gets a 65 um TopMetal2 stub onto the pad's TopMetal2 pin. VSS gets TopMetal1 under the VDD ring onto the pad's TopMetal1 rail, in two pieces clear of the VDD straps, with four 25-cut TopVia2 arrays onto the inner ring. The kit's TopVia1, TopMetal1, TopVia2 and TopMetal2 rules were run on a clip of the final GDS around ``u_pad_vdd_north0`` and ``u_pad_vss_north0``, with and without the stubs, and the stubs added no marker. The change has not yet been through a full run.
 
-To see its effect before that run, we analysed copies of the sign-off's final database with and without the stubs, using the drop analysis with its default activity. That activity gives 483 mW, about six times the workload's, so only the shares and ratios below carry over.
+To see its effect before that run, the drop analysis ran with its default activity on copies of the sign-off's final database with and without the stubs. That activity gives 483 mW, about six times the workload's, so only the shares and ratios below carry over.
 
 .. list-table:: Trial analysis with the default activity, 402.5 mA on each rail
    :header-rows: 1
@@ -447,4 +447,4 @@ Floorplan check
 - All nine macros are fixed, flush with their column's core edge and stacked in the planned order with room for a band. The east column ends below the keep-out, every signal pin lies on the north edge, and no macro is within another's halo.
 - The flow routes signals within Metal1 to Metal5, and no signal pin or wire lies above Metal5.
 
-We ran it on copies of the placed and of the globally placed database with ``u_ring1`` moved 50 um east, and it failed on that macro both times (``FAIL macro_flush``).
+It was run on copies of the placed and of the globally placed database with ``u_ring1`` moved 50 um east, and it failed on that macro both times (``FAIL macro_flush``).

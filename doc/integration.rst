@@ -9,7 +9,7 @@ Pad list
 The table below is ``doc/pads.csv``. The floorplan check (``scripts/check_floorplan.tcl``, ``make floorplan-check``) reads the same file and fails unless every placed pad has the listed side, position, cell and port, so the table and the pad ring's script (``flow/outline.tcl``) cannot drift apart.
 
 - Position counts along a side as the pad ring's script does, west to east on the south and north sides and south to north on the west and east sides.
-- Package pins are numbered counterclockwise from the top, with pin 1 at the north end of the west side. We assume one bond wire from each pad to the pin beside it, in ring order.
+- Package pins are numbered counterclockwise from the top, with pin 1 at the north end of the west side. The notes assume one bond wire from each pad to the pin beside it, in ring order.
 - The budget column holds in functional operation and in BIST, against the named clock at the pins. Inputs give the window after the clock's rising edge in which they may change, and outputs give the board's share of the period after the chip's own delay into 10 pF.
 - The shift budget holds in scan shift, against ``clk_core`` at 25 MHz.
 - Pins marked ``async`` have no clock at the pin. Their figure bounds the wire on the die between the pad and its synchronizer or register, and the board may take any delay.
@@ -43,19 +43,19 @@ Supplies and power
 
 The core currents come from the sign-off power of ``9d97832`` at the typical corner, 76.8 mW with the workload's activity and 92.8 mW with BIST activity, taken as drawn from the 1.2 V rail. The release run will replace these figures. The currents of the individual supply pads and their limits are in the floorplan notes (Pipirima-HFD floorplan, Supply pad electromigration). The I/O currents were not measured. The estimate takes the worst case, in which each of the nine link outputs toggles in every ``clk_link`` cycle into 10 pF, 2.7 mW a pin. The I/O range is that of the I/O library's slow and fast corners.
 
-Every VDD pin sits next to a VSS pin, so each core pair can take one decoupling capacitor right at its two pins. The core current rises by about 13 mA when a BIST pass starts, from the functional to the BIST figure (estimate). We have no package model, so the capacitor values are left to the board design. Power-up order between the two supplies has not been simulated or analysed.
+Every VDD pin sits next to a VSS pin, so each core pair can take one decoupling capacitor right at its two pins. The core current rises by about 13 mA when a BIST pass starts, from the functional to the BIST figure (estimate). No package model is available, so the capacitor values are left to the board design. Power-up order between the two supplies has not been simulated or analysed.
 
 IR budget
 ~~~~~~~~~
 
-The specification's limit on static drop is 3% of 1.2 V, 36 mV, on each rail in functional and BIST activity. The chip is one level, so the whole 36 mV belongs to the die, from the supply pads to the cells. Neither the requirements nor the architecture give a share to the package and the board, so we derive what is left for them from the timing corner.
+The specification's limit on static drop is 3% of 1.2 V, 36 mV, on each rail in functional and BIST activity. The chip is one level, so the whole 36 mV belongs to the die, from the supply pads to the cells. Neither the requirements nor the architecture give a share to the package and the board, so what is left for them is derived from the timing corner.
 
 - Setup is signed off with 1.08 V across every cell, 10% under nominal.
 - A cell sees the voltage between VDD and VSS at the pads less the drop on both rails, which is 72 mV when both rails reach the limit.
 - VDD to VSS at the pads must therefore stay at or above 1.152 V. The regulator's tolerance, the board and the package together may take 48 mV (4%) below 1.2 V.
 - Hold is signed off at 1.32 V, which bounds the supply from above.
 
-The sign-off runs of ``9d97832`` measured at most 0.37% (4.4 mV) on any rail, in either activity. We still give the package and board only 48 mV, so that the die keeps its whole budget for later runs.
+The sign-off runs of ``9d97832`` measured at most 0.37% (4.4 mV) on any rail, in either activity. The notes still give the package and board only 48 mV, so that the die keeps its whole budget for later runs.
 
 Clocks and reset
 ----------------

@@ -1,7 +1,7 @@
 Pipirima-HFD specification
 ==========================
 
-Pipirima-HFD equalizes and demodulates 12 wideband HF channels. An FPGA channelizes the band and streams baseband samples to us over a byte-wide link, and we return 4-bit soft decisions to a host over the same link clock. Each channel carries up to 19.2 ksymbols/s in frames of 32 data symbols and a 16-symbol known probe. At every probe we update the channel's exponentially weighted correlation state, solve a 16-tap channel estimate for each of the two half-symbol phases, design a fractionally spaced MMSE-DFE with 32 feedforward and 16 feedback taps, and load it into the filter. The soft values pass through a short block deinterleaver before they leave the chip.
+Pipirima-HFD equalizes and demodulates 12 wideband HF channels. An FPGA channelizes the band and streams baseband samples to the chip over a byte-wide link, and the chip returns 4-bit soft decisions to a host over the same link clock. Each channel carries up to 19.2 ksymbols/s in frames of 32 data symbols and a 16-symbol known probe. At every probe the chip updates the channel's exponentially weighted correlation state, solves a 16-tap channel estimate for each of the two half-symbol phases, designs a fractionally spaced MMSE-DFE with 32 feedforward and 16 feedback taps, and loads it into the filter. The soft values pass through a short block deinterleaver before they leave the chip.
 
 The chip is one flat level, ``pipirima``, on IHP SG13G2. The core clock is 115 MHz. Ports and registers are in the interface description (Pipirima-HFD interface). This document gives the algorithms, number formats, memory maps, pipelines, clocking and test structures. The floorplan, pad list and power grid are in the floorplan notes (Pipirima-HFD floorplan).
 
@@ -64,7 +64,7 @@ Units
 Planned size
 ~~~~~~~~~~~~
 
-The unit estimates add up to about 32,000 cells. The first synthesis of the full RTL gave about 95,500 logic cells with two solver lanes, about 81,000 with one lane and about 110,000 with three, and about 14,000 flops. Most of the difference lies in the sixteen-bit multipliers, which this kit maps without a full-adder cell. We keep ``SOLVER_LANES`` at 2. One lane would still be about 2.5 times the estimate and would halve the channel count to six, and three lanes would add 15% of cells for an update budget that two lanes already meet with 23% to spare. The planned size is therefore 96,000 logic cells, and the sign-off limits hold the design to it. With that size the core is 2630.88 um and the die 3356.64 um square at 52% utilization (see the floorplan notes), and the outline is frozen with the RTL.
+The unit estimates add up to about 32,000 cells. The first synthesis of the full RTL gave about 95,500 logic cells with two solver lanes, about 81,000 with one lane and about 110,000 with three, and about 14,000 flops. Most of the difference lies in the sixteen-bit multipliers, which this kit maps without a full-adder cell. ``SOLVER_LANES`` stays at 2. One lane would still be about 2.5 times the estimate and would halve the channel count to six, and three lanes would add 15% of cells for an update budget that two lanes already meet with 23% to spare. The planned size is therefore 96,000 logic cells, and the sign-off limits hold the design to it. With that size the core is 2630.88 um and the die 3356.64 um square at 52% utilization (see the floorplan notes), and the outline is frozen with the RTL.
 
 Number formats
 --------------
@@ -157,7 +157,7 @@ Codes 5 to 7 are read as BPSK. A symbol code is its bits packed with b0 in bit 0
 Channel model and regressor
 ---------------------------
 
-We model the received samples of symbol n as ``y_ph[n] = sum over t of h_ph[t] * s[n - t]`` for t = 0 to 15 and phases ph = 0, 1, plus noise. At the probe of each frame the regressor for probe symbol n (32 to 47) is ``x_i[n] = s[n - i]`` for i = 0 to 15. Symbols 32 to 47 are the probe. Symbols 17 to 31 are the filter's hard decisions on that frame's data, taken from the channel's decision history (entry 31 - n for symbol n). An update whose frame was skipped reads the history as zero symbols, because none of that frame's data has been filtered. The first update after a datapath reset is such an update.
+The model takes the received samples of symbol n as ``y_ph[n] = sum over t of h_ph[t] * s[n - t]`` for t = 0 to 15 and phases ph = 0, 1, plus noise. At the probe of each frame the regressor for probe symbol n (32 to 47) is ``x_i[n] = s[n - i]`` for i = 0 to 15. Symbols 32 to 47 are the probe. Symbols 17 to 31 are the filter's hard decisions on that frame's data, taken from the channel's decision history (entry 31 - n for symbol n). An update whose frame was skipped reads the history as zero symbols, because none of that frame's data has been filtered. The first update after a datapath reset is such an update.
 
 Doppler measure
 ---------------
@@ -297,7 +297,7 @@ One channel's update, from the start of the Doppler measure to the last coeffici
      -
      - 9,200
 
-Twelve channels at 12,000 cycles are 144,000 cycles, 250 more than half of a 287,500-cycle frame at 19.2 ksymbols/s. We keep 12,000 as the bound and plan for 9,200, which leaves 23% for pipeline bubbles and memory arbitration. The longest update since the last clear is readable in ``MAX_UPDATE_CYCLES``. An update's length counts the cycle in which the scheduler starts the correlation unit and every cycle after it, up to but not including the cycle in which the solver reports its last write, so the time that the update waits in the queue is not included.
+Twelve channels at 12,000 cycles are 144,000 cycles, 250 more than half of a 287,500-cycle frame at 19.2 ksymbols/s. 12,000 stays the bound, and the plan is 9,200, which leaves 23% for pipeline bubbles and memory arbitration. The longest update since the last clear is readable in ``MAX_UPDATE_CYCLES``. An update's length counts the cycle in which the scheduler starts the correlation unit and every cycle after it, up to but not including the cycle in which the solver reports its last write, so the time that the update waits in the queue is not included.
 
 Job order
 ---------

@@ -11,7 +11,7 @@ Yosys reported::
      8523 6.19E+04   sg13g2_buf_1
    Chip area for top module '\pipirima': 3905363.730600
 
-Without the nine macros, the 64 pads and the 11,179 buffers that ABC inserted (the floorplan stage removes them), 106,947 logic cells remain. We count logic cells this way in every record.
+Without the nine macros, the 64 pads and the 11,179 buffers that ABC inserted (the floorplan stage removes them), 106,947 logic cells remain. Every record counts logic cells this way.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Die resize after the first synthesis
 
 The floorplan scripts were first written for the architecture's die, a 1995.84 um core (66 steps of 30.24 um) in a 2721.6 um die. The first synthesis (106,947 logic cells, 1.529 mm2 without buffers) does not fit it at the target of 52%.
 
-We sized the core again from that synthesis, as the floorplan document derives under Die and core: 1.529 mm2 of logic, 0.199 mm2 for scan flops, 17.5% for the clock tree, hold buffers and repair, and the 1.351 mm2 of macros give 3.38 mm2, which needs 6.50 mm2 of core at 52%. The core side became 84 steps, 2540.16 um, and the die 3265.92 um. The pad ring, the macro columns and the keep-out follow from ``flow/outline.tcl``, so only ``core_size`` changed.
+The core was sized again from that synthesis, as the floorplan document derives under Die and core: 1.529 mm2 of logic, 0.199 mm2 for scan flops, 17.5% for the clock tree, hold buffers and repair, and the 1.351 mm2 of macros give 3.38 mm2, which needs 6.50 mm2 of core at 52%. The core side became 84 steps, 2540.16 um, and the die 3265.92 um. The pad ring, the macro columns and the keep-out follow from ``flow/outline.tcl``, so only ``core_size`` changed.
 
 .. list-table::
    :header-rows: 1

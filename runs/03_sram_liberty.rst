@@ -1,7 +1,7 @@
 SRAM Liberty capacitance limit (RSZ-0169)
 =========================================
 
-The resizer stopped on the first ``repair_design`` of the full design. The kit's Liberty views of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` give every ``A_DOUT`` pin ``max_capacitance : "6.4e-14"`` in a library whose capacitance unit is the picofarad, so each read-data pin may drive 6.4e-14 pF. The log of the first occurrence was not kept. We reproduced it on the fourth placement's database with the kit's views in place of the mended ones::
+The resizer stopped on the first ``repair_design`` of the full design. The kit's Liberty views of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` give every ``A_DOUT`` pin ``max_capacitance : "6.4e-14"`` in a library whose capacitance unit is the picofarad, so each read-data pin may drive 6.4e-14 pF. The log of the first occurrence was not kept. It was reproduced on the fourth placement's database with the kit's views in place of the mended ones::
 
    u_core/u_ring1/u_macro/A_DOUT[0]        0.000    0.009   -0.009 (VIOLATED)
    [ERROR RSZ-0169] Max cap for driver u_core/u_ring2/u_macro/A_DOUT[9] of type

@@ -3,7 +3,7 @@ Scan enable left unbuffered by case analysis
 
 The first placement of the full RTL (placement 1 in the run table) ran with the functional constraints, which hold ``scan_en`` and ``test_mode`` at 0 by ``set_case_analysis``. The resizer does not touch a net under case analysis, so ``scan_en`` reached every scan flop from its pad without a buffer. Functional timing does not see it, because the net is constant there, but shift mode does, and so do sign-off's slew and capacitance checks in every mode.
 
-We read the placed database of that run again with the two pins released::
+The placed database of that run was read again with the two pins released::
 
    Net scan_en_p2c
     Total capacitance: 86.491-89.286
@@ -28,6 +28,6 @@ The flow now releases both pins (``unset_case_analysis``) in every session that 
      - 10,955 in 2,069 nets
      - 12,054 in 1,892 nets
 
-Releasing ``test_mode`` has a side effect that we found later. With it free, the clock muxes pass ``clk_core`` to the SPI and link flops, and the SPI paths fail by 37.6 ns against their 40 ns budgets. Timing-driven global placement weights its nets by these slacks, so nearly all of the extra weight goes to a few SPI nets. The repair record shows that holding ``test_mode`` during global placement made the datapath worse, so the release stays.
+Releasing ``test_mode`` has a side effect that came to light later. With it free, the clock muxes pass ``clk_core`` to the SPI and link flops, and the SPI paths fail by 37.6 ns against their 40 ns budgets. Timing-driven global placement weights its nets by these slacks, so nearly all of the extra weight goes to a few SPI nets. The repair record shows that holding ``test_mode`` during global placement made the datapath worse, so the release stays.
 
 Shift-mode timing and the slew of the ``scan_en`` tree after the clock tree were not checked.

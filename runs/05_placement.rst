@@ -15,7 +15,7 @@ The path crossed about 60 gate levels from one lane's rounding register into the
    worst slack max -1.213
    u_core/u_solver/g_lane[0].u_lane/y_im_0[8]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.062    9.275   -1.213 (VIOLATED)
 
-We counted the failing endpoints again from the saved databases (``find_timing_paths`` at the slow corner) and read hold at both corners with ideal clocks.
+The failing endpoints were counted again from the saved databases (``find_timing_paths`` at the slow corner) and read hold at both corners with ideal clocks.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Setup repair at placement
 =========================
 
-Placements 1 to 4 had no timing repair, and placement 4 missed setup by 1.213 ns in the solver. The target at placement is a setup WNS no worse than -0.43 ns at the slow corner. We added ``repair_timing -setup`` after detailed placement in ``flow/place.tcl``, followed by a second detailed placement, and split global placement into its own stage (``flow/global_place.tcl``, ``make global-place``) so that CI can stop there. The repair works on every failing endpoint (``-repair_tns 100``) and aims at 0.2 ns of slack (``-setup_margin 0.2``), which covers part of what the clock tree and the routed wires will take from the placement estimate.
+Placements 1 to 4 had no timing repair, and placement 4 missed setup by 1.213 ns in the solver. The target at placement is a setup WNS no worse than -0.43 ns at the slow corner. ``repair_timing -setup`` was added after detailed placement in ``flow/place.tcl``, followed by a second detailed placement, and split global placement into its own stage (``flow/global_place.tcl``, ``make global-place``) so that CI can stop there. The repair works on every failing endpoint (``-repair_tns 100``) and aims at 0.2 ns of slack (``-setup_margin 0.2``), which covers part of what the clock tree and the routed wires will take from the placement estimate.
 
 The repair reads the functional constraints as written. With ``test_mode`` released, as the flow's sessions have it for ``repair_design``, the clock muxes pass ``clk_core`` to the SPI flops::
 
@@ -11,9 +11,9 @@ The repair reads the functional constraints as written. With ``test_mode`` relea
 Trial on placement 4
 --------------------
 
-We first ran the repair on the database of placement 4, with the resizer's default moves. It took 781 s and brought the solver to -0.019 ns, but the second detailed placement left -0.235 ns. The worst path then ran through 14 ``buf_1`` cells in series (``rebuffer62039`` to ``rebuffer62052``), which the repair's rebuffering had built on one net.
+The repair first ran on the database of placement 4, with the resizer's default moves. It took 781 s and brought the solver to -0.019 ns, but the second detailed placement left -0.235 ns. The worst path then ran through 14 ``buf_1`` cells in series (``rebuffer62039`` to ``rebuffer62052``), which the repair's rebuffering had built on one net.
 
-The same trial also explained an oddity of global placement. The placer's timing weights follow the worst slacks, and with the test pins released those are the 37 ns SPI misses, so the datapath gets almost no extra weight. We placed the netlist of placement 4 again in three ways.
+The same trial also explained an oddity of global placement. The placer's timing weights follow the worst slacks, and with the test pins released those are the 37 ns SPI misses, so the datapath gets almost no extra weight. The netlist of placement 4 was placed again in three ways.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Run time of the CI flow
 =======================
 
-CI runs the flow through global placement only. ``make global-place`` stops after ``4_1_global_place.odb``, and ``make check`` runs the early sign-off and the floorplan check on that database. We timed the flow part of ``make check`` from an empty build folder, on ``4b7f38e`` as checked out, with eight threads pinned to eight cores of a machine that other jobs were also loading::
+CI runs the flow through global placement only. ``make global-place`` stops after ``4_1_global_place.odb``, and ``make check`` runs the early sign-off and the floorplan check on that database. The flow part of ``make check`` was timed from an empty build folder, on ``4b7f38e`` as checked out, with eight threads pinned to eight cores of a machine that other jobs were also loading::
 
    make global-place early floorplan-check FLOW_DIR=build/flow_ci EARLY_OUT=build/flow_ci/early
 
@@ -25,7 +25,7 @@ CI runs the flow through global placement only. ``make global-place`` stops afte
 
 CI runs ``make -j 2 check``, so the bench and the mutants run beside the flow, and the flow is the longer of the two branches unless the mutants take more than about 17 minutes. The bench branch was not run here. Placement 5 ran its global placement on a machine with less other load, in 9 min 1 s against 10 min 12 s here, so the flow part should stay near 16 to 17 minutes, inside the aim of 20.
 
-Global placement dominates, and within it the two timing-driven iterations, each a ``repair_design`` of the whole netlist and a timing update. In placement 6 they took 5 min 26 s and 2 min 19 s. We looked for time to save without a worse placement.
+Global placement dominates, and within it the two timing-driven iterations, each a ``repair_design`` of the whole netlist and a timing update. In placement 6 they took 5 min 26 s and 2 min 19 s. The search below looked for time to save without a worse placement.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Clock tree and global route, pilot
 ==================================
 
-We ran the new stages (``make scan cts grt``) in a pilot folder, ``build/flow_x``, on copies of placement 6's databases (RTL ``4b7f38e``), eight threads pinned. The flow scripts are those of commit ``3c65a55`` with the changes named below. A clean checkout of ``7554cf1`` was built through the clock tree at the same time (``make cts`` from empty) to see that the stages run from committed files.
+The new stages (``make scan cts grt``) ran in a pilot folder, ``build/flow_x``, on copies of placement 6's databases (RTL ``4b7f38e``), eight threads pinned. The flow scripts are those of commit ``3c65a55`` with the changes named below. A clean checkout of ``7554cf1`` was built through the clock tree at the same time (``make cts`` from empty) to see that the stages run from committed files.
 
 Clock tree
 ----------
@@ -36,7 +36,7 @@ Every macro is again clocked ahead of its earliest capture register, by 0.07 to 
 Global route
 ------------
 
-The first global route used adjustments of 0.65 (Metal2), 0.5 (Metal3) and 0.15 (Metal4, Metal5). It needed 12 extra rounds to clear overflow and then started its setup repair at -1.649 ns with 1,600 failing endpoints. After 1,930 moves in 30 minutes the worst path still stood at -0.752 ns, so we stopped it.
+The first global route used adjustments of 0.65 (Metal2), 0.5 (Metal3) and 0.15 (Metal4, Metal5). It needed 12 extra rounds to clear overflow and then started its setup repair at -1.649 ns with 1,600 failing endpoints. After 1,930 moves in 30 minutes the worst path still stood at -0.752 ns, so it was stopped.
 
 A probe session on the same route found the cause. Short nets in the solver and the correlation unit had been sent around long detours, and small gates then drove them with slews of 3 to 4 ns, still inside the kit's limit, so ``repair_design`` left them alone::
 
@@ -44,7 +44,7 @@ A probe session on the same route found the cause. Short nets in the solver and 
    u_core/u_solver/_10456_      28.8 x 332.9     M2 119, M3 501, M4 364, M5 689                1.34 / 3.76
    u_core/u_corr_unit/_02528_   23.5 x 369.1     M2 190, M3 622, M4 626, M5 965                1.28 / 3.78
 
-3,343 pins had more than 1 ns of slew on the routed wires. We made two changes:
+3,343 pins had more than 1 ns of slew on the routed wires. Two changes followed:
 
 - ``grt.tcl`` holds ``repair_design`` to a 1 ns slew, a limit of the flow alone.
 - ``layers.tcl`` gives the placer's estimate and the router adjustments of 0.45, 0.35, 0.15 and 0.15, so that the spine keeps room for straight routes.
@@ -53,7 +53,7 @@ A second route with only the slew limit spent 25 minutes in ``repair_design``, w
 
 The worst paths are the correlation unit's multipliers (``product2``, ``product3``, ``product4`` and ``acc1_re``). An operand mux and an 18 x 14 multiply share one cycle there, against the two pipeline stages of the timing plan. They met by 0.03 ns on placement estimates and lose about 1.2 ns on routed wires. A patch that gives them two stages passes every bench run (``update_cycles`` 9,612 against 9,589), and it is the RTL change that this run calls for.
 
-A routability-driven global placement (in ``build/flow_y``) was tried beside the third route. Its inflation was 2.7% of the cell area, and setup before the tree's repair started at -1.126 ns against -0.795 ns. We stopped it at the tree and kept the timing-driven placement.
+A routability-driven global placement (in ``build/flow_y``) was tried beside the third route. Its inflation was 2.7% of the cell area, and setup before the tree's repair started at -1.126 ns against -0.795 ns. It was stopped at the tree, and the timing-driven placement was kept.
 
 Detailed route
 --------------
@@ -98,4 +98,4 @@ A clean checkout of ``3f7f5d6`` (the correlation unit's multipliers in two stage
      - -1.058, -32.2, -0.008
      - -0.635, -42.4, -0.004
 
-The correlation unit's multipliers no longer appear among the worst paths. After the setup repair what remained was in the solver lanes (``u_lane/low_1``) and the correlation unit's operand registers (``op_b1``), whose path now carries the operand mux. The hold repair (258 endpoints) and its legalization then cost 0.5 ns at the scheduler's clock-gate enables (``g_queue[4].u_entry_gate``, -0.635 ns), which the stage does not repair again. ``grt.tcl`` now follows the hold repair with a setup pass of sizing alone, as the tree stage does (commit ``154d4f4``), which has not yet run. The clean build needed 7,858 hold buffers at the tree against the pilot's 4,416 although its cell area came out lower (3.515 against 3.525 mm2 with macros). We have not found why.
+The correlation unit's multipliers no longer appear among the worst paths. After the setup repair what remained was in the solver lanes (``u_lane/low_1``) and the correlation unit's operand registers (``op_b1``), whose path now carries the operand mux. The hold repair (258 endpoints) and its legalization then cost 0.5 ns at the scheduler's clock-gate enables (``g_queue[4].u_entry_gate``, -0.635 ns), which the stage does not repair again. ``grt.tcl`` now follows the hold repair with a setup pass of sizing alone, as the tree stage does (commit ``154d4f4``), which has not yet run. The clean build needed 7,858 hold buffers at the tree against the pilot's 4,416 although its cell area came out lower (3.515 against 3.525 mm2 with macros). The cause has not been found.

@@ -36,8 +36,8 @@ The first fill left Metal2 at 34.2% overall, with four 800 um windows at the kee
      - 44.8%, 40.4%
      - 25 to 70%
 
-Activ keeps only 1.5 points over its minimum, and the larger fillers of ``route.tcl`` (``sg13g2_fill_8``, ``sg13g2_fill_4``) raise it to 38.2% by our own count. Cells beside the keep-out reach into it with slivers of NWell and pSD (38.8 and 11.3 um2), which are not metal, so the keep-out rule holds.
+Activ keeps only 1.5 points over its minimum, and the larger fillers of ``route.tcl`` (``sg13g2_fill_8``, ``sg13g2_fill_4``) raise it to 38.2% by the project's own count. Cells beside the keep-out reach into it with slivers of NWell and pSD (38.8 and 11.3 um2), which are not metal, so the keep-out rule holds.
 
-We then ran the sign-off command's ``drc`` alone on that GDS (``--only drc -D layout=build/final_dev/6_final``). Its main rule sets and the extra sets 1, 2, 3 and 5 gave no marker in density, front end and wells, and 951 back-end markers, all ``Pad.fR`` on Metal2 to TopMetal2 around the pads (583 of them on Metal2). The command notes the kit's bond pad against its I/O cell as a known ``Pad.fR`` case. We have not yet sorted the Metal2 markers between that case and fill placed too near a pad. The extra sets 0 and 4 ran for over four hours on one thread each and had not ended when this record was written, so the configuration now leaves them out (``[decks] extra_rules = false``), as a release of this size does.
+The sign-off command's ``drc`` then ran alone on that GDS (``--only drc -D layout=build/final_dev/6_final``). Its main rule sets and the extra sets 1, 2, 3 and 5 gave no marker in density, front end and wells, and 951 back-end markers, all ``Pad.fR`` on Metal2 to TopMetal2 around the pads (583 of them on Metal2). The command notes the kit's bond pad against its I/O cell as a known ``Pad.fR`` case. The Metal2 markers have not yet been sorted between that case and fill placed too near a pad. The extra sets 0 and 4 ran for over four hours on one thread each and had not ended when this record was written, so the configuration now leaves them out (``[decks] extra_rules = false``), as a release of this size does.
 
 Not run on this GDS: the routing, antenna and LVS checks, which need detailed wires.

@@ -99,7 +99,7 @@ Tried and not kept
 ------------------
 
 - A scan-data constraint that leaves out only same-clock paths (``-from`` and ``-to`` one clock, ``-through`` the SCD pins) gave the domain-changing chain hops their crossing bound in a timing session on the final database. The false path it still needs for the pad scan inputs matches no path before the chains are stitched, so ``signoff --early`` failed on it (exceptions: "1 of 19 exceptions match no path"). The constraint is back as it was, and ``constrained`` stays open.
-- A second fill pass on Metal2 to Metal5 (strips on the routing tracks, then 1 um squares) took every 800 um window over 25% by our own KLayout measurement (worst Metal2 window 25.7%, Metal3 32.3%, Metal4 35.2%), but global Metal2 stayed at 34.3% against 35%, the fill took 23 minutes, and the kit's density deck was not run on it. It is not in the flow.
+- A second fill pass on Metal2 to Metal5 (strips on the routing tracks, then 1 um squares) took every 800 um window over 25% by the project's own KLayout measurement (worst Metal2 window 25.7%, Metal3 32.3%, Metal4 35.2%), but global Metal2 stayed at 34.3% against 35%, the fill took 23 minutes, and the kit's density deck was not run on it. It is not in the flow.
 
 CI on the records commit
 ------------------------

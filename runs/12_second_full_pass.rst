@@ -53,7 +53,7 @@ Run B was stopped in detailed routing to give run A's ECO and sign-off the machi
 ECO
 ---
 
-Each ECO pass times the routed wires on sign-off's SPEF files, made by a run of the ``parasitics`` group. In sign-off 1.6d that group also runs every mode's timing at every corner, which took over 40 minutes a run on this design. The SPEF files are written in the first minute, and the recipe only tests that they exist, so we ended each of run A's three parasitics runs once both files were complete and stable. The files are the command's own output, and the verdict of those runs was not used.
+Each ECO pass times the routed wires on sign-off's SPEF files, made by a run of the ``parasitics`` group. In sign-off 1.6d that group also runs every mode's timing at every corner, which took over 40 minutes a run on this design. The SPEF files are written in the first minute, and the recipe only tests that they exist, so each of run A's three parasitics runs was ended once both files were complete and stable. The files are the command's own output, and the verdict of those runs was not used.
 
 The functional pass started at -0.331 ns (43 endpoints) and resized four cells. The shift pass started at -0.840 ns of hold on one endpoint (``u_tx_fifo`` pointer synchronizer, SCD), where the first pass had 35, and added two hold buffers. Both rerouted their nets without a violation or an antenna. On sign-off's extraction of the result the stage's report read +0.026 ns of setup and +0.054 ns of hold.
 

@@ -1,7 +1,7 @@
 Clock tree and route trial
 ==========================
 
-This is a trial on a copy, not a run of the flow. We copied the fourth placement (``build/flow/4_place.odb``, the database of the placement record's placement 4, with ideal clocks and no timing repair) into ``build/flow_route`` and ran the new stages there by hand, through the flow's ``run`` target with ``FLOW_DIR=build/flow_route``, eight threads pinned to eight cores. ``flow.mk`` has no targets for these stages yet. Nothing under ``build/flow`` was changed. The placement with timing repair that ``place.tcl`` now adds was not used, so setup figures start from a database that was never repaired.
+This is a trial on a copy, not a run of the flow. The fourth placement (``build/flow/4_place.odb``, the database of the placement record's placement 4, with ideal clocks and no timing repair) was copied into ``build/flow_route``, and the new stages ran there by hand, through the flow's ``run`` target with ``FLOW_DIR=build/flow_route``, eight threads pinned to eight cores. ``flow.mk`` has no targets for these stages yet. Nothing under ``build/flow`` was changed. The placement with timing repair that ``place.tcl`` now adds was not used, so setup figures start from a database that was never repaired.
 
 The stages were:
 
@@ -9,7 +9,7 @@ The stages were:
 - ``flow/cts.tcl``: the macro clock pins are taken off the net, the tree is built with leaves of at most 8 sinks, each macro then gets its own ``sg13g2_buf_8`` fed two tree levels above its earliest capture register, and after ``set ::clock_tree_built 1`` and a second reading of the functional constraints come setup repair (margin 0.1 ns), hold repair (margin 0.1 ns) and detailed placement, giving ``5_cts.odb``.
 - ``flow/route.tcl``: global route on Metal2 to Metal5 with the floorplan's 0.48 and 0.42 um tracks and adjustments of 0.65 (Metal2), 0.5 (Metal3) and 0.15 (Metal4, Metal5), then ``repair_antennas`` (five rounds, ratio margin 30), giving ``5_1_grt.odb``. Fill and detailed route follow in the script.
 
-We ran the clock tree twice. Run 1 had 100 um between tree buffers and hold repair with ``-allow_setup_violations``. Run 2 had 200 um and hold repair without that option. The clock-tree stage took about 12 minutes, most of it in setup repair, and the route stage about 7 minutes up to detailed routing. Run 1's databases and reports are kept beside run 2's as ``run1_*`` in the trial folder.
+The clock tree ran twice. Run 1 had 100 um between tree buffers and hold repair with ``-allow_setup_violations``. Run 2 had 200 um and hold repair without that option. The clock-tree stage took about 12 minutes, most of it in setup repair, and the route stage about 7 minutes up to detailed routing. Run 1's databases and reports are kept beside run 2's as ``run1_*`` in the trial folder.
 
 Scan chains
 -----------
@@ -142,7 +142,7 @@ Global route had no overflow in either run. The router's final report for run 1:
    Total          4887165        976508           19.98%             0 /  0 /  0
    [INFO GRT-0303] Global routing runtime = 00:03:43
 
-It needed extra rounds to clear overflow, and it wrote no congestion report, since none was left, so we have no list of hot spots. In both runs the worst path at global route is in the correlation unit, where single ``nor2_1`` gates drive about 0.25 pF of routed wire with slews over 3 ns. Run 2 (fanout, capacitance, slew, delay, time)::
+It needed extra rounds to clear overflow, and it wrote no congestion report, since none was left, so no list of hot spots exists. In both runs the worst path at global route is in the correlation unit, where single ``nor2_1`` gates drive about 0.25 pF of routed wire with slews over 3 ns. Run 2 (fanout, capacitance, slew, delay, time)::
 
    6    0.271    3.460    2.529    6.657 ^ u_core/u_corr_unit/_16164_/Y (sg13g2_nor2_1)
    2    0.239    3.049    2.323   12.711 ^ u_core/u_corr_unit/_28583_/Y (sg13g2_nor2_1)
@@ -170,4 +170,4 @@ Next run
 - Raise the hold margin to cover the 0.2 ns that hold lost between the tree and global route.
 - Settle the ``SCD`` setup checks and the single reading of the constraints before the next report is trusted.
 
-Detailed routing was not run to any result. In run 1 it stopped on ``DRT-0509``, and in run 2 we stopped it by hand at 18:25 UTC, in its pin access (``Complete 105 unique inst patterns``), because the design missed setup by 3.1 ns at global route and was not near enough to route. No ``5_2_route.odb`` exists. Also not done: shift-mode and BIST-mode timing, extracted parasitics, the floorplan check on these databases, and every sign-off check.
+Detailed routing was not run to any result. In run 1 it stopped on ``DRT-0509``, and run 2 was stopped by hand at 18:25 UTC, in its pin access (``Complete 105 unique inst patterns``), because the design missed setup by 3.1 ns at global route and was not near enough to route. No ``5_2_route.odb`` exists. Also not done: shift-mode and BIST-mode timing, extracted parasitics, the floorplan check on these databases, and every sign-off check.
