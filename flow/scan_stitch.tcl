@@ -304,8 +304,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
         }
       }
       lassign $best position reversed
+      # A reversed group takes its elements in reverse order, each element's members still in stage order.
+      # Reversing the members themselves put a synchronizer's first stage behind its second in run E, and
+      # then in front of a lock-up latch, which the crossings check rejects.
       if {$reversed} {
-        set item [list [lreverse $members] $exit $entry]
+        set item [list [concat {*}[lreverse [lmap element $ordered {lindex $element 0}]]] $exit $entry]
       } else {
         set item [list $members $entry $exit]
       }

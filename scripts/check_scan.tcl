@@ -49,9 +49,10 @@ proc clock_root {net} {
 }
 
 # A first stage is a synchronizer flop whose output feeds the data input of the next stage.
-proc first_stage {flop} {
+proc next_stages {flop} {
+  set stages {}
   if {![string match *sync* [$flop getName]]} {
-    return 0
+    return $stages
   }
   set nets [list [[$flop findITerm Q] getNet]]
   while {[llength $nets]} {
@@ -62,13 +63,20 @@ proc first_stage {flop} {
         continue
       }
       if {[pass_through $inst]} {
-        lappend nets [[$inst findITerm X] getNet]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
       } elseif {[[$load getMTerm] getName] eq "D" && [string match *sync* [$inst getName]]} {
-        return 1
+        lappend stages $inst
       }
     }
   }
-  return 0
+  return $stages
+}
+proc first_stage {flop} {
+  return [expr {[llength [next_stages $flop]] > 0}]
 }
 
 # Walks one chain back from the mux to the pad. Returns the flops from input to output, each with the
@@ -171,13 +179,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
       if {!$previous_negative && $negative} {
         lappend misplaced "rising-edge [$previous_flop getName] feeds negative-edge [$flop getName]"
       }
+      # A synchronizer's first stage shifts straight into its own next stage, so that its output feeds no
+      # flop or latch of another clock (the sign-off crossings check rejects that).
+      set stages [next_stages $previous_flop]
+      if {[llength $stages] && ([lsearch -exact $stages $flop] < 0 || $previous_latch ne "")} {
+        lappend misplaced "first stage [$previous_flop getName] shifts into\
+          [expr {$previous_latch ne "" ? "[$previous_latch getName] and " : ""}][$flop getName]"
+      }
     }
     set previous [list $flop $latch $root $negative]
   }
   judge [expr {[llength $missing] == 0}] "chain $k lock-up" \
     "$crossings tree crossings, $edge_changes edge changes[expr {[llength $missing] ? ", missing: [join [lrange $missing 0 4] {; }]" : ""}]"
   judge [expr {[llength $misplaced] == 0}] "chain $k order" \
-    [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] "; "] : "every flop once, negative-edge flops ahead of rising-edge ones"}]
+    [expr {[llength $misplaced] ? "[llength $misplaced]: [join [lrange $misplaced 0 4] {; }]" : "every flop once, negative-edge flops ahead of rising-edge ones, synchronizer stages in order"}]
 }
 
 # BALANCE AND COVERAGE
