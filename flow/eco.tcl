@@ -15,8 +15,12 @@ set_signal_layers
 # technology LEF's cut resistances and sign-off's corner scales, so the repair sees the slack that sign-off will
 # judge.
 set parasitics $::env(FLOW_DIR)/${from}_parasitics/parasitics
-read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+proc read_extraction {} {
+  global parasitics
+  read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+  read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+}
+read_extraction
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "ECO start (%s): setup %.3f ns, hold %.3f ns" [file rootname [file tail $::env(FLOW_SDC)]] $setup_before $hold_before]
@@ -47,7 +51,26 @@ if {$setup_before < 0.0 || $hold_before < 0.0} {
   # Setup is mended by sizing and pin swaps alone. Buffer removal crashed the resizer (signal 11 in
   # stitchTrees) with the SPEF read, and a new buffer stopped it with RSZ-0074, because the incremental
   # global route held no complete tree for the net.
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "sizeup,swap" -verbose
+  #
+  # The resizer times the nets of the cells that it changes on estimates that leave out most of their wire: on
+  # run E's routed database its first pass claimed +0.024 ns, the same moves on the extracted wires gave
+  # -0.030 ns, and the routed result -0.102 ns. Each round therefore reads the extraction again, so that the
+  # changed nets carry their routed wire with the new pin loads, and the next round repairs what the last one
+  # made worse. The rounds stop when the extracted wires meet the margin, or after four rounds. On run E's
+  # routed database four rounds reached +0.069 ns on the extracted wires, and the reroute of their 43 nets
+  # left -0.027 ns at one endpoint, against -0.102 ns from one round.
+  set margin 0.05
+  for {set round 1} {$round <= 4} {incr round} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "sizeup,swap" -verbose
+    set estimated [worst_slack -max]
+    read_extraction
+    set extracted [worst_slack -max]
+    puts [format "ECO round %d: setup %.3f ns on the resizer's estimate, %.3f ns on the extracted wires" \
+      $round $estimated $extracted]
+    if {$extracted >= $margin} {
+      break
+    }
+  }
   repair_timing -hold -hold_margin 0.03 -verbose
 
   set changed {}
