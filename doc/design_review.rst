@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan gave the findings below in two rounds, each with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
 
-The status column gives the last result that a run has shown. The bench runs and the goal were run on ``d758bd5``, whose RTL, bench and test cases are those of ``d9ba816``, and all 12 runs passed. Items that need a layout stay open until the release run, and the column gives their result in the first full pass (``9d97832``) for reference.
+The status column gives the last result that a run has shown. The bench runs and the goal ran in the sign-off of run E, a clean checkout of ``67d9151`` (``runs/14_fourth_full_pass.rst``): its bench check passed all 17 items, and its gate-level simulation passed all 24, on the synthesized and the final netlist. Items that need a layout give run E's result.
 
 First review
 ------------
@@ -65,7 +65,7 @@ First review
      - minor
      - One clock net to both pins.
      - ``sram_wrap`` source, the macro path check (``make own-macro-paths``) and setup in mode ``bist``
-     - open until the release run. On ``9d97832`` the macro path check passed (+1.113 ns) and setup in ``bist`` failed (-0.486 ns, on no macro path)
+     - open: setup in ``bist`` misses in run E (-0.097 ns on the flow's extraction, on a solver path and no macro path); the macro path check's result is in the run record
    * - DR-9
      - Sticky fail bits left from scan would fail a BIST pass.
      - minor
@@ -77,25 +77,25 @@ First review
      - minor
      - ``test_mode`` blocks the clear.
      - bench run ``test=test_mode`` (SPI reads in ``test_mode`` with ``spi_cs_n`` high), and the scan shift simulation on the final netlist (``make own-scan-shift``), which holds ``spi_cs_n`` high
-     - bench run passes. The shift simulation is open until the release run (passed on ``9d97832``)
+     - bench run passes; the shift simulation's result on run E's final netlist is in the run record
    * - DR-11
      - BIST power used the slow-corner access energy.
      - minor
      - 91 pJ at typical, 95 mW for the macros, about 110 mW in BIST (estimate).
      - sign-off power and IR in BIST activity (the second sign-off run of ``make signoff``)
-     - open until the release run (passed on ``9d97832``, 92.8 mW)
+     - passes: 86.99 mW in run E
    * - DR-12
      - Chains stitched by location can end on a link synchronizer's first stage.
      - minor
      - No chain ends on a first stage.
      - scan check on the final database (``make own-scan``, its ``chain k end`` items) and the sign-off crossings check
-     - open until the release run (both passed on ``9d97832``)
+     - open: in run E no chain ends on a first stage, but one first stage shifts into a lock-up latch, and the crossings check fails. The stitcher and the scan check were changed (``b9492ed``) and have not been through a full run
    * - DR-13
      - No output pad was named, and a 4 mA pad misses the 10 ns half-cycle ``spi_miso`` path.
      - minor
      - ``sg13g2_IOPadOut16mA`` on every output.
      - sign-off timing of ``spi_miso`` in mode ``func``
-     - open until the release run (the setup check failed on ``9d97832``)
+     - the result of run E's slack check is in the run record
 
 Second review
 -------------

@@ -169,7 +169,7 @@ Scan procedure
 
 Every flop is a scan flop on one of eight chains. Each chain starts at an ``smp_data`` pin and ends at the ``sd_data`` pin of the same bit, where a ``test_mode`` multiplexer selects the chain's last flop. The chains are stitched by placement, so their lengths change from one layout to the next. The flow writes them to ``4_scan.chains`` beside the database, and the tester program must take them from the list of the released layout.
 
-.. list-table:: Chains of the flow run from a clean checkout of ``d758bd5``
+.. list-table:: Chains of the flow run from a clean checkout of ``67d9151`` (run E)
    :header-rows: 1
 
    * - chain
@@ -183,51 +183,51 @@ Every flop is a scan flop on one of eight chains. Each chain starts at an ``smp_
      - ``sd_data[0]`` (33)
      - 1,785
      - 1,785
-     - 2
+     - 0
    * - 1
      - ``smp_data[1]`` (15)
      - ``sd_data[1]`` (34)
      - 1,785
      - 1,785
-     - 3
+     - 2
    * - 2
      - ``smp_data[2]`` (14)
      - ``sd_data[2]`` (38)
-     - 1,786
-     - 1,786
-     - 5
+     - 1,785
+     - 1,785
+     - 7
    * - 3
      - ``smp_data[3]`` (11)
      - ``sd_data[3]`` (39)
      - 1,785
      - 1,785
-     - 2
+     - 3
    * - 4
      - ``smp_data[4]`` (6)
      - ``sd_data[4]`` (42)
-     - 1,785
-     - 1,785
+     - 1,786
+     - 1,786
      - 3
    * - 5
      - ``smp_data[5]`` (3)
      - ``sd_data[5]`` (43)
      - 1,785
      - 1,785
-     - 2
+     - 3
    * - 6
      - ``smp_data[6]`` (2)
      - ``sd_data[6]`` (46)
-     - 1,786
-     - 1,786
+     - 1,785
+     - 1,785
      - 2
    * - 7
      - ``smp_data[7]`` (1)
      - ``sd_data[7]`` (47)
      - 1,785
      - 1,784
-     - 2
+     - 0
 
-That run has 14,282 scan flops and 21 lock-up latches, and the chains are 0.06% apart. Chain 7 starts with ``u_spi_slave.miso``, which is clocked on the falling edge and passes its bit to the next flop in the same cycle, so that chain needs one shift cycle fewer than it has flops. Loading every chain takes 1,786 shift cycles, 71.4 us at 25 MHz.
+That run has 14,281 scan flops and 20 lock-up latches, and the chains are 0.06% apart. Chain 7 starts with ``u_spi_slave.miso``, which is clocked on the falling edge and passes its bit to the next flop in the same cycle, so that chain needs one shift cycle fewer than it has flops. Loading every chain takes 1,786 shift cycles, 71.4 us at 25 MHz.
 
 A lock-up latch stands wherever a chain passes between two clock trees on the same edge. It is open while the launching clock is low, so the receiving flop gets half a period of hold margin against the skew between the trees. No chain ends on the first stage of a synchronizer.
 
