@@ -406,35 +406,35 @@ The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the re
 
 In test mode each clock mux takes ``clk_core`` from the tree. The tree stage places the link mux's input on placement parasitics, so that the link registers meet the median of the ungated core registers. The SPI mux's input is chosen again at global route, on the router's parasitics, because the choice made at the tree stage did not hold (run A's SPI registers arrived at 1.6 ns against a core median of 2.9 ns). It goes to the core tree net that puts the middle of the SPI registers' span, from the rising-edge registers to the falling-edge ``miso`` register, on the median of the core registers, so that both ends stay within the 1.2 ns port skew.
 
-.. list-table::
+.. list-table:: Clock arrival at the slow corner, run E's final database on sign-off's extraction (``make clock-tree-report``, ``runs/14_fourth_full_pass.rst``)
    :header-rows: 1
 
    * - group
-     - func: min, median, max (ns)
+     - min, median, max (ns)
      - skew (ns)
-   * - ``clk_core`` ungated registers
-     - 2.721, 3.004, 3.263
-     - 0.542
-   * - ``clk_core`` gated registers, 191 gates
-     - 2.459, 2.846, 3.576
-     - 1.117
-   * - SRAM ``A_CLK``
-     - 2.702, 2.787, 2.938
-     - 0.236
-   * - ``clk_link``
-     - 2.695, 2.740, 3.147
-     - 0.452
-   * - ``spi_sck``
-     - 1.065, 1.073, 2.496
-     - 1.431
+   * - func, ``clk_core`` ungated registers
+     - 2.656, 2.937, 3.249
+     - 0.593
+   * - func, ``clk_core`` gated registers, 191 gates
+     - 2.440, 2.817, 3.487
+     - 1.047
+   * - func, SRAM ``A_CLK``
+     - 2.562, 2.849, 2.987
+     - 0.425
+   * - func, ``clk_link``
+     - 2.370, 2.439, 2.717
+     - 0.346
+   * - func, ``spi_sck``
+     - 1.094, 1.103, 2.443
+     - 1.349
    * - shift, link registers behind their mux
-     - 2.592, 2.638, 3.045
-     - 0.452
+     - 2.414, 2.483, 2.760
+     - 0.346
    * - shift, SPI registers behind their mux
-     - 1.592, 1.600, 3.011
-     - 1.418
+     - 2.132, 2.141, 3.497
+     - 1.365
 
-The SPI registers behind their mux arrive 1.3 ns before the others in shift, which breaks the 1.2 ns port skew. At the tree stage the tap was chosen on placement parasitics (1.305 ns at the tap and 0.810 ns behind the mux, against a core median of 2.203 ns), and on the final database these flops arrive at 1.6 ns against a median of 2.9 ns. The tap should be chosen again after the tree's repair, against the port registers' mean.
+The SPI registers' span in shift, 1.365 ns, runs from the rising-edge registers to the falling-edge ``miso`` register. The tap session put the middle of it near the core registers' median, and the sign-off clocks check passed with a port skew figure of 1.174 ns. The gated registers spread wider than the ungated ones: the gate with the widest spread behind it is in solver lane 1.
 
 Floorplan check
 ---------------

@@ -41,9 +41,9 @@ Supplies and power
      - about 8 mA from the link outputs (estimate)
      - IOVDD 17, 19, 23, 27, 31, 35, 40, 57. IOVSS 10, 18, 22, 26, 30, 32, 41, 56
 
-The core currents come from the sign-off power of ``9d97832`` at the typical corner, 76.8 mW with the workload's activity and 92.8 mW with BIST activity, taken as drawn from the 1.2 V rail. The release run will replace these figures. The currents of the individual supply pads and their limits are in the floorplan notes (Pipirima-HFD floorplan, Supply pad electromigration). The I/O currents were not measured. The estimate takes the worst case, in which each of the nine link outputs toggles in every ``clk_link`` cycle into 10 pF, 2.7 mW a pin. The I/O range is that of the I/O library's slow and fast corners.
+The core currents come from the sign-off power of run E (``67d9151``, ``runs/14_fourth_full_pass.rst``) at the typical corner, 78.9 mW with the workload's activity and 87.0 mW with BIST activity, taken as drawn from the 1.2 V rail. The currents of the individual supply pads and their limits are in the floorplan notes (Pipirima-HFD floorplan, Supply pad electromigration). The I/O currents were not measured. The estimate takes the worst case, in which each of the nine link outputs toggles in every ``clk_link`` cycle into 10 pF, 2.7 mW a pin. The I/O range is that of the I/O library's slow and fast corners.
 
-Every VDD pin sits next to a VSS pin, so each core pair can take one decoupling capacitor right at its two pins. The core current rises by about 13 mA when a BIST pass starts, from the functional to the BIST figure (estimate). No package model is available, so the capacitor values are left to the board design. Power-up order between the two supplies has not been simulated or analysed.
+Every VDD pin sits next to a VSS pin, so each core pair can take one decoupling capacitor right at its two pins. The core current rises by about 7 mA when a BIST pass starts, from the functional to the BIST figure (estimate). No package model is available, so the capacitor values are left to the board design. Power-up order between the two supplies has not been simulated or analysed.
 
 IR budget
 ~~~~~~~~~
@@ -55,7 +55,7 @@ The specification's limit on static drop is 3% of 1.2 V, 36 mV, on each rail in 
 - VDD to VSS at the pads must therefore stay at or above 1.152 V. The regulator's tolerance, the board and the package together may take 48 mV (4%) below 1.2 V.
 - Hold is signed off at 1.32 V, which bounds the supply from above.
 
-The sign-off runs of ``9d97832`` measured at most 0.37% (4.4 mV) on any rail, in either activity. The notes still give the package and board only 48 mV, so that the die keeps its whole budget for later runs.
+The sign-off of run E measured at most 0.268% (3.21 mV) on any rail, in BIST activity, and 0.247% (2.96 mV) in the workload's (``runs/run_e/ir_summary.rst``). The notes still give the package and board only 48 mV, so that the die keeps its whole budget for later runs.
 
 Clocks and reset
 ----------------
@@ -90,7 +90,7 @@ The 300 um square from (2693.76, 2693.76) to (2993.76, 2993.76) um, in die coord
 - Metal1 to Metal5 carry a routing obstruction over the whole square, so no signal wire, rail or via stack enters it.
 - Only the TopMetal1 and TopMetal2 straps of the grid cross it.
 
-The floorplan check holds every database to this, and passed on the global placement of the clean checkout of ``d758bd5`` (0 instances, 0 rows and 0 of 135,492 Metal1 to Metal5 shapes inside).
+The floorplan check holds every database to this, and passed on run E's final database (0 instances, 0 rows and 0 of 1,932,536 Metal1 to Metal5 shapes inside).
 
 Memory BIST procedure
 ---------------------
@@ -134,7 +134,7 @@ A tester checks the following after the rising edge of ``bist_start``.
    * - item
      - good part
    * - ``bist_done``
-     - low once the pass has started, high no later than 16,000 core cycles after the edge (10,253.7 cycles in the bench's ``test=bist`` run on ``d758bd5``)
+     - low once the pass has started, high no later than 16,000 core cycles after the edge (10,250 cycles in the bench's ``test=bist`` run of run E's sign-off)
    * - ``bist_fail``
      - low after ``bist_done`` rises
    * - ``BIST_RESULT``
@@ -142,7 +142,7 @@ A tester checks the following after the rising edge of ``bist_start``.
    * - ``BIST_CYCLES``
      - 10,250 (0x280A)
 
-The following bench runs exercise this sequence, and each of them passed on ``d758bd5``. The first three are runs of ``design.json`` and ran in the sign-off command's bench check. The fault runs ran in its coverage check.
+The following bench runs exercise this sequence, and each of them passed in run E's sign-off. The first three are runs of ``design.json`` and ran in the sign-off command's bench check. The fault runs ran in its coverage check.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ The following bench runs exercise this sequence, and each of them passed on ``d7
    * - ``test=bist_fault`` with a coupling fault in ``u_dint0`` (address 0x100, bit 63)
      - ``bist_fail`` high and ``BIST_RESULT`` 0x8080
 
-The fault runs are ``[[extra_bench]]`` entries of ``signoff/pipirima.toml``, and the macro model in ``tb/sram_fault_model.sv`` takes the fault from their plusargs. The sign-off command's gate-level simulation repeats the runs of ``design.json`` on the synthesized and the final netlist. On ``9d97832`` every one of them passed on both. Setup in mode ``bist`` missed by 0.486 ns in the same sign-off, at the same endpoints as in ``func``, and the release run must show it met.
+The fault runs are ``[[extra_bench]]`` entries of ``signoff/pipirima.toml``, and the macro model in ``tb/sram_fault_model.sv`` takes the fault from their plusargs. The sign-off command's gate-level simulation repeats the runs of ``design.json`` on the synthesized and the final netlist. In run E every one of them passed on both. Setup in mode ``bist`` missed by 0.097 ns in the same sign-off, at the same endpoints as in ``func``, and stays open.
 
 Scan procedure
 --------------
@@ -248,6 +248,6 @@ Shift and capture
 - Hold ``test_mode``, ``scan_en`` and ``rst_n`` high, ``clk_link``, ``spi_sck``, ``bist_start``, ``smp_valid``, ``smp_frame`` and ``spi_mosi`` low, and ``spi_cs_n`` high. These are the levels of the shift simulation.
 - Capture with ``scan_en`` low and one or more pulses of ``clk_core``, with ``test_mode`` and ``rst_n`` still high.
 
-Scan shift is a sign-off mode (``constraints/shift.sdc``). In the sign-off of ``9d97832`` it missed hold at 35 endpoints (-1.128 ns at the slow corner, at the link pad inputs and the FIFO pointers), which the ECO stage's shift pass has since been added to repair. The release run must show it met. Capture is not a sign-off mode. Its timing between the link and SPI trees and the core tree has not been analysed, and no capture patterns are generated in this project. A tester should capture at the shift rate.
+Scan shift is a sign-off mode (``constraints/shift.sdc``). In the sign-off of run E it met setup (+0.794 ns slow) and hold (+0.069 ns fast) at every corner. Capture is not a sign-off mode. Its timing between the link and SPI trees and the core tree has not been analysed, and no capture patterns are generated in this project. A tester should capture at the shift rate.
 
-The shift simulation (``scripts/scan_shift_sim.sh``, run by ``make own-scan-shift``) writes the final database's netlist, takes the chain lengths from ``4_scan.chains`` and shifts a pseudo-random byte into every chain for the longest chain's length plus 300 cycles. Inputs change 10 ns after the rising edge, outputs are strobed 3 ns before the next one, and every bit must leave its chain exactly its length later. On the final netlist of ``9d97832`` it passed on all eight chains.
+The shift simulation (``scripts/scan_shift_sim.sh``, run by ``make own-scan-shift``) writes the final database's netlist, takes the chain lengths from ``4_scan.chains`` and shifts a pseudo-random byte into every chain for the longest chain's length plus 300 cycles. Inputs change 10 ns after the rising edge, outputs are strobed 3 ns before the next one, and every bit must leave its chain exactly its length later. On the final netlist of run E it passed on all eight chains (0 wrong bits of 300 to 302 compared in each).

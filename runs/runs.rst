@@ -429,6 +429,72 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      -
      -
      -
+   * - run E, fourth full pass
+     - ``67d9151``
+     - global route
+     - -0.283
+     - -7.56
+     - +0.065
+     - 0
+     - not run
+     -
+     -
+     -
+   * - run E
+     - ``67d9151``
+     - detailed route, flow extraction
+     - -0.073
+     - -0.15
+     - +0.049
+     - 0
+     - 0
+     -
+     -
+     -
+   * - run E
+     - ``67d9151``
+     - ECO (functional, shift, functional), flow extraction
+     - -0.097
+     - -0.20
+     - +0.049
+     - 0
+     - 0
+     -
+     -
+     -
+   * - run E, sign-off
+     - ``67d9151``
+     - sign-off of the final database
+     - -0.097 (sign-off)
+     - -0.20
+     - +0.104 (slow), +0.049 (fast)
+     - 0
+     - 0
+     - 2.262
+     - 52.2%
+     - 96,051
+   * - ECO trial F on run E's routed database
+     - ``67d9151``, ``flow/eco.tcl`` of ``7dd122f``
+     - ECO, functional pass with repair rounds, flow extraction
+     - -0.027
+     - -0.03
+     - +0.049
+     -
+     - 0
+     -
+     -
+     -
+   * - ECO trial F, second pass
+     - ``67d9151``, ``flow/eco.tcl`` of ``7dd122f``
+     - ECO, second functional pass with repair rounds, flow extraction
+     - -0.001
+     - -0.00
+     - +0.049
+     -
+     - 0
+     -
+     -
+     -
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -448,6 +514,7 @@ Records
 - Parasitic correlation of the flow's estimate against sign-off's extraction (``11_parasitic_correlation.rst``).
 - The second full pass, runs A and B, with the mode change inside a stage (``12_second_full_pass.rst``).
 - The third full pass, run C in four attempts, and the ECO trial D (``13_third_full_pass.rst``).
+- The fourth full pass, run E, with the ECO trials F and the scan stitcher's synchronizer order (``14_fourth_full_pass.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
-The picture in ``doc/layout.png`` shows the final database of the third full pass (run C4, ``f85404d``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
+The picture in ``doc/layout.png`` shows the final database of the fourth full pass (run E, ``67d9151``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
