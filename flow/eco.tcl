@@ -58,8 +58,10 @@ if {$setup_before < 0.0 || $hold_before < 0.0} {
   # changed nets carry their routed wire with the new pin loads, and the next round repairs what the last one
   # made worse. The rounds stop when the extracted wires meet the margin, or after four rounds. On run E's
   # routed database four rounds reached +0.069 ns on the extracted wires, and the reroute of their 43 nets
-  # left -0.027 ns at one endpoint, against -0.102 ns from one round.
-  set margin 0.05
+  # left -0.027 ns at one endpoint, against -0.102 ns from one round. That reroute lost 0.096 ns against the
+  # extracted wires of the rounds, so the margin is 0.12 ns: a repair that meets it keeps about +0.02 ns after
+  # a reroute that loses as much as that one did.
+  set margin 0.12
   for {set round 1} {$round <= 4} {incr round} {
     repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence "sizeup,swap" -verbose
     set estimated [worst_slack -max]
