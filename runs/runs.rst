@@ -495,6 +495,39 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      -
      -
      -
+   * - run G, fifth full pass
+     - ``078b3ee``
+     - global route
+     - -0.292
+     - -5.02
+     - +0.101
+     - 0
+     - not run
+     -
+     -
+     -
+   * - run G
+     - ``078b3ee``
+     - detailed route, flow extraction
+     - -0.215
+     - -0.62
+     - +0.064
+     - 0
+     - 0
+     -
+     -
+     -
+   * - run G
+     - ``078b3ee``
+     - ECO (functional, shift, functional), flow extraction
+     - +0.028
+     - 0
+     - +0.064
+     - 0
+     - 0
+     -
+     -
+     -
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -515,6 +548,7 @@ Records
 - The second full pass, runs A and B, with the mode change inside a stage (``12_second_full_pass.rst``).
 - The third full pass, run C in four attempts, and the ECO trial D (``13_third_full_pass.rst``).
 - The fourth full pass, run E, with the ECO trials F and the scan stitcher's synchronizer order (``14_fourth_full_pass.rst``).
+- The fifth full pass, run G, with the ECO's setup margin, and two release runs stopped for memory (``15_fifth_full_pass.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the fourth full pass (run E, ``67d9151``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
