@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan gave the findings below in two rounds, each with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
 
-The status column gives the last result that a run has shown. The bench runs and the goal ran in the sign-off of run E, a clean checkout of ``67d9151`` (``runs/14_fourth_full_pass.rst``): its bench check passed all 17 items, and its gate-level simulation passed all 24, on the synthesized and the final netlist. Items that need a layout give run E's result.
+The status column gives the last result that a run has shown. The bench runs and the goal ran in the sign-off of run G, a clean checkout of ``078b3ee`` (``runs/15_fifth_full_pass.rst``): its bench check passed all 17 items, and its gate-level simulation passed all 24, on the synthesized and the final netlist. Items that need a layout give run G's result.
 
 First review
 ------------
@@ -65,7 +65,7 @@ First review
      - minor
      - One clock net to both pins.
      - ``sram_wrap`` source, the macro path check (``make own-macro-paths``) and setup in mode ``bist``
-     - open: setup in ``bist`` misses in run E (-0.097 ns, on a solver path and no macro path); the macro path check passed (2,520 macro pins at least 0.43 ns)
+     - passes: setup in ``bist`` is met in run G (+0.028 ns at the slow corner, on a solver path), and the macro path check passed (2,520 macro pins at least 0.43 ns)
    * - DR-9
      - Sticky fail bits left from scan would fail a BIST pass.
      - minor
@@ -77,25 +77,25 @@ First review
      - minor
      - ``test_mode`` blocks the clear.
      - bench run ``test=test_mode`` (SPI reads in ``test_mode`` with ``spi_cs_n`` high), and the scan shift simulation on the final netlist (``make own-scan-shift``), which holds ``spi_cs_n`` high
-     - passes: the bench run, and the shift simulation on run E's final netlist (all eight chains)
+     - passes: the bench run, and the shift simulation on run G's final netlist (all eight chains)
    * - DR-11
      - BIST power used the slow-corner access energy.
      - minor
      - 91 pJ at typical, 95 mW for the macros, about 110 mW in BIST (estimate).
      - sign-off power and IR in BIST activity (the second sign-off run of ``make signoff``)
-     - passes: 86.99 mW in run E
+     - passes: 86.93 mW in run G
    * - DR-12
      - Chains stitched by location can end on a link synchronizer's first stage.
      - minor
      - No chain ends on a first stage.
      - scan check on the final database (``make own-scan``, its ``chain k end`` items) and the sign-off crossings check
-     - open: in run E no chain ends on a first stage, but one first stage shifts into a lock-up latch, and the crossings check fails. The stitcher and the scan check were changed (``b9492ed``) and have not been through a full run
+     - passes: in run G no chain ends on a first stage, every first stage shifts into its own next stage (the scan check's order items, since ``b9492ed``), and the crossings check passes
    * - DR-13
      - No output pad was named, and a 4 mA pad misses the 10 ns half-cycle ``spi_miso`` path.
      - minor
      - ``sg13g2_IOPadOut16mA`` on every output.
      - sign-off timing of ``spi_miso`` in mode ``func``
-     - passes: in run E's sign-off every port budget of ``func`` is met at every corner; the only setup misses are six solver endpoints
+     - passes: in run G's sign-off every port budget of ``func`` is met at every corner
 
 Second review
 -------------

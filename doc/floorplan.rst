@@ -406,35 +406,35 @@ The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the re
 
 In test mode each clock mux takes ``clk_core`` from the tree. The tree stage places the link mux's input on placement parasitics, so that the link registers meet the median of the ungated core registers. The SPI mux's input is chosen again at global route, on the router's parasitics, because the choice made at the tree stage did not hold (run A's SPI registers arrived at 1.6 ns against a core median of 2.9 ns). It goes to the core tree net that puts the middle of the SPI registers' span, from the rising-edge registers to the falling-edge ``miso`` register, on the median of the core registers, so that both ends stay within the 1.2 ns port skew.
 
-.. list-table:: Clock arrival at the slow corner, run E's final database on sign-off's extraction (``make clock-tree-report``, ``runs/14_fourth_full_pass.rst``)
+.. list-table:: Clock arrival at the slow corner, run G's final database on sign-off's extraction (``make clock-tree-report``, ``runs/15_fifth_full_pass.rst``)
    :header-rows: 1
 
    * - group
      - min, median, max (ns)
      - skew (ns)
    * - func, ``clk_core`` ungated registers
-     - 2.656, 2.937, 3.249
-     - 0.593
+     - 2.648, 2.917, 3.206
+     - 0.558
    * - func, ``clk_core`` gated registers, 191 gates
-     - 2.440, 2.817, 3.487
-     - 1.047
+     - 2.444, 2.808, 3.554
+     - 1.110
    * - func, SRAM ``A_CLK``
-     - 2.562, 2.849, 2.987
-     - 0.425
+     - 2.551, 2.815, 2.914
+     - 0.363
    * - func, ``clk_link``
-     - 2.370, 2.439, 2.717
-     - 0.346
+     - 2.451, 2.519, 2.860
+     - 0.409
    * - func, ``spi_sck``
-     - 1.094, 1.103, 2.443
-     - 1.349
+     - 1.052, 1.062, 2.403
+     - 1.351
    * - shift, link registers behind their mux
-     - 2.414, 2.483, 2.760
-     - 0.346
+     - 2.453, 2.521, 2.863
+     - 0.409
    * - shift, SPI registers behind their mux
-     - 2.132, 2.141, 3.497
+     - 2.134, 2.144, 3.499
      - 1.365
 
-The SPI registers' span in shift, 1.365 ns, runs from the rising-edge registers to the falling-edge ``miso`` register. The tap session put the middle of it near the core registers' median, and the sign-off clocks check passed with a port skew figure of 1.174 ns. The gated registers spread wider than the ungated ones: the gate with the widest spread behind it is in solver lane 1.
+The SPI registers' span in shift, 1.365 ns, runs from the rising-edge registers to the falling-edge ``miso`` register. The tap session put the middle of it near the core registers' median, and the sign-off clocks check passed with a port skew figure of 1.176 ns. The gated registers spread wider than the ungated ones: the gate with the widest spread behind it is ``u_gate_1`` in solver lane 1 (228 registers, 0.396 ns).
 
 Floorplan check
 ---------------

@@ -41,7 +41,7 @@ Supplies and power
      - about 8 mA from the link outputs (estimate)
      - IOVDD 17, 19, 23, 27, 31, 35, 40, 57. IOVSS 10, 18, 22, 26, 30, 32, 41, 56
 
-The core currents come from the sign-off power of run E (``67d9151``, ``runs/14_fourth_full_pass.rst``) at the typical corner, 78.9 mW with the workload's activity and 87.0 mW with BIST activity, taken as drawn from the 1.2 V rail. The currents of the individual supply pads and their limits are in the floorplan notes (Pipirima-HFD floorplan, Supply pad electromigration). The I/O currents were not measured. The estimate takes the worst case, in which each of the nine link outputs toggles in every ``clk_link`` cycle into 10 pF, 2.7 mW a pin. The I/O range is that of the I/O library's slow and fast corners.
+The core currents come from the sign-off power of run G (``078b3ee``, ``runs/15_fifth_full_pass.rst``) at the typical corner, 78.9 mW with the workload's activity and 86.9 mW with BIST activity, taken as drawn from the 1.2 V rail. The currents of the individual supply pads and their limits are in the floorplan notes (Pipirima-HFD floorplan, Supply pad electromigration). The I/O currents were not measured. The estimate takes the worst case, in which each of the nine link outputs toggles in every ``clk_link`` cycle into 10 pF, 2.7 mW a pin. The I/O range is that of the I/O library's slow and fast corners.
 
 Every VDD pin sits next to a VSS pin, so each core pair can take one decoupling capacitor right at its two pins. The core current rises by about 7 mA when a BIST pass starts, from the functional to the BIST figure (estimate). No package model is available, so the capacitor values are left to the board design. Power-up order between the two supplies has not been simulated or analysed.
 
@@ -55,7 +55,7 @@ The specification's limit on static drop is 3% of 1.2 V, 36 mV, on each rail in 
 - VDD to VSS at the pads must therefore stay at or above 1.152 V. The regulator's tolerance, the board and the package together may take 48 mV (4%) below 1.2 V.
 - Hold is signed off at 1.32 V, which bounds the supply from above.
 
-The sign-off of run E measured at most 0.268% (3.21 mV) on any rail, in BIST activity, and 0.247% (2.96 mV) in the workload's (``runs/run_e/ir_summary.rst``). The notes still give the package and board only 48 mV, so that the die keeps its whole budget for later runs.
+The sign-off of run G measured at most 0.257% (3.08 mV) on any rail, in BIST activity, and 0.240% (2.87 mV) in the workload's (``runs/run_g/ir_summary.rst``). The notes still give the package and board only 48 mV, so that the die keeps its whole budget for later runs.
 
 Clocks and reset
 ----------------
@@ -90,7 +90,7 @@ The 300 um square from (2693.76, 2693.76) to (2993.76, 2993.76) um, in die coord
 - Metal1 to Metal5 carry a routing obstruction over the whole square, so no signal wire, rail or via stack enters it.
 - Only the TopMetal1 and TopMetal2 straps of the grid cross it.
 
-The floorplan check holds every database to this, and passed on run E's final database (0 instances, 0 rows and 0 of 1,932,536 Metal1 to Metal5 shapes inside).
+The floorplan check holds every database to this, and passed on run G's final database (0 instances, 0 rows and 0 of 1,934,493 Metal1 to Metal5 shapes inside).
 
 Memory BIST procedure
 ---------------------
@@ -134,7 +134,7 @@ A tester checks the following after the rising edge of ``bist_start``.
    * - item
      - good part
    * - ``bist_done``
-     - low once the pass has started, high no later than 16,000 core cycles after the edge (10,250 cycles in the bench's ``test=bist`` run of run E's sign-off)
+     - low once the pass has started, high no later than 16,000 core cycles after the edge (10,250 cycles in the bench's ``test=bist`` run of run G's sign-off)
    * - ``bist_fail``
      - low after ``bist_done`` rises
    * - ``BIST_RESULT``
@@ -142,7 +142,7 @@ A tester checks the following after the rising edge of ``bist_start``.
    * - ``BIST_CYCLES``
      - 10,250 (0x280A)
 
-The following bench runs exercise this sequence, and each of them passed in run E's sign-off. The first three are runs of ``design.json`` and ran in the sign-off command's bench check. The fault runs ran in its coverage check.
+The following bench runs exercise this sequence, and each of them passed in run G's sign-off. The first three are runs of ``design.json`` and ran in the sign-off command's bench check. The fault runs ran in its coverage check.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +162,14 @@ The following bench runs exercise this sequence, and each of them passed in run 
    * - ``test=bist_fault`` with a coupling fault in ``u_dint0`` (address 0x100, bit 63)
      - ``bist_fail`` high and ``BIST_RESULT`` 0x8080
 
-The fault runs are ``[[extra_bench]]`` entries of ``signoff/pipirima.toml``, and the macro model in ``tb/sram_fault_model.sv`` takes the fault from their plusargs. The sign-off command's gate-level simulation repeats the runs of ``design.json`` on the synthesized and the final netlist. In run E every one of them passed on both. Setup in mode ``bist`` missed by 0.097 ns in the same sign-off, at the same endpoints as in ``func``, and stays open.
+The fault runs are ``[[extra_bench]]`` entries of ``signoff/pipirima.toml``, and the macro model in ``tb/sram_fault_model.sv`` takes the fault from their plusargs. The sign-off command's gate-level simulation repeats the runs of ``design.json`` on the synthesized and the final netlist. In run G every one of them passed on both, and mode ``bist`` met setup (+0.028 ns at the slow corner) and hold in the same sign-off.
 
 Scan procedure
 --------------
 
 Every flop is a scan flop on one of eight chains. Each chain starts at an ``smp_data`` pin and ends at the ``sd_data`` pin of the same bit, where a ``test_mode`` multiplexer selects the chain's last flop. The chains are stitched by placement, so their lengths change from one layout to the next. The flow writes them to ``4_scan.chains`` beside the database, and the tester program must take them from the list of the released layout.
 
-.. list-table:: Chains of the flow run from a clean checkout of ``67d9151`` (run E)
+.. list-table:: Chains of the flow run from a clean checkout of ``078b3ee`` (run G)
    :header-rows: 1
 
    * - chain
@@ -248,6 +248,6 @@ Shift and capture
 - Hold ``test_mode``, ``scan_en`` and ``rst_n`` high, ``clk_link``, ``spi_sck``, ``bist_start``, ``smp_valid``, ``smp_frame`` and ``spi_mosi`` low, and ``spi_cs_n`` high. These are the levels of the shift simulation.
 - Capture with ``scan_en`` low and one or more pulses of ``clk_core``, with ``test_mode`` and ``rst_n`` still high.
 
-Scan shift is a sign-off mode (``constraints/shift.sdc``). In the sign-off of run E it met setup (+0.794 ns slow) and hold (+0.069 ns fast) at every corner. Capture is not a sign-off mode. Its timing between the link and SPI trees and the core tree has not been analysed, and no capture patterns are generated in this project. A tester should capture at the shift rate.
+Scan shift is a sign-off mode (``constraints/shift.sdc``). In the sign-off of run G it met setup (+0.815 ns slow) and hold (+0.064 ns fast) at every corner. Capture is not a sign-off mode. Its timing between the link and SPI trees and the core tree has not been analysed, and no capture patterns are generated in this project. A tester should capture at the shift rate.
 
-The shift simulation (``scripts/scan_shift_sim.sh``, run by ``make own-scan-shift``) writes the final database's netlist, takes the chain lengths from ``4_scan.chains`` and shifts a pseudo-random byte into every chain for the longest chain's length plus 300 cycles. Inputs change 10 ns after the rising edge, outputs are strobed 3 ns before the next one, and every bit must leave its chain exactly its length later. On the final netlist of run E it passed on all eight chains (0 wrong bits of 300 to 302 compared in each).
+The shift simulation (``scripts/scan_shift_sim.sh``, run by ``make own-scan-shift``) writes the final database's netlist, takes the chain lengths from ``4_scan.chains`` and shifts a pseudo-random byte into every chain for the longest chain's length plus 300 cycles. Inputs change 10 ns after the rising edge, outputs are strobed 3 ns before the next one, and every bit must leave its chain exactly its length later. On the final netlist of run G it passed on all eight chains (0 wrong bits of 300 to 302 compared in each).

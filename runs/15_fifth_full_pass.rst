@@ -78,14 +78,52 @@ The rounds did not reach the 0.12 ns margin: the third and fourth ended at +0.08
 Sign-off
 --------
 
-``make signoff`` started the command on run G's final database at 01:59, beside the power and IR run in BIST activity. At the time of this entry it had passed lock, design, size, bench, structure, placement, antenna, coverage, equiv, crossings, drc (3,102 s), mutants, rtl, gatesim, macros, power, grid, lvs (4,882 s), ir and routing, and its timing checks were still running. The verdict and the own checks follow in this record once the run ends.
+``make signoff`` started the command on run G's final database at 01:59, after 3 h 34 min of flow, GDS and hand-off views, beside the power and IR run in BIST activity. The command's verdict, after 8,779 s::
+
+   PASS  crossings    14 of 14 items passed, 380 s
+   PASS  drc          3 of 3 items passed, 3102 s
+   PASS  rtl          7 of 7 items passed, 3983 s
+   PASS  lvs          22 of 22 items passed, 4882 s
+   PASS  slack        57 of 57 items passed, 8642 s
+   PASS  clocks       21 of 21 items passed, 8778 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pipirima: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off of run G
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup
+     - func and bist +0.028 ns slow (``g_lane[1].u_lane/scale_2`` to ``g_lane[0].u_lane/x_0[3][7]``), +3.194 ns typical, +4.227 ns fast; shift +0.815, +3.901, +5.499 ns
+   * - hold
+     - func and bist +0.157 ns slow, +0.145 ns typical, +0.064 ns fast; shift +0.252, +0.173, +0.064 ns
+   * - clocks
+     - clock slew at the typical corner 73.6 ps, port skew figure 1.176 ns (``spi_sck`` at the slow corner, limit 3 ns); in shift 0.679 ns against 1.2 ns
+   * - drc, lvs
+     - pass on the filled GDS (drc 3,102 s, lvs 4,882 s)
+   * - power, IR
+     - 78.9 mW in the workload (clock tree 44.9 mW) and 86.9 mW in BIST activity at the typical corner; drop 0.240% (2.87 mV) in the workload and 0.257% (3.08 mV) in BIST activity
+   * - passing
+     - lock, design, size, bench, structure, placement, antenna, coverage, equiv, crossings, drc, mutants, rtl, gatesim, macros, power, grid, lvs, ir, routing, parasitics, electrical, slack, corners, constrained, exceptions, clocks, sdc, goals
+
+``record`` is not applicable in a run with ``--record``, which wrote ``runs/signoff.csv``; the committed file is that run's. The flow's last timing report gave +0.028 ns and hold +0.064 ns on its own extraction, the same figures as sign-off's.
+
+Own checks and reports
+----------------------
+
+The own checks of ``make signoff`` passed: floorplan (52.2%, keep-out empty: 0 instances, 0 rows, 0 of 1,934,493 Metal1 to Metal5 shapes), macro paths (2,520 macro pins at least 0.43 ns), electromigration (``EM PASS``), scan (8 chains of 1,785 or 1,786 flops, synchronizer stages in order), the scan shift simulation on all eight chains (0 wrong bits of 300 to 302 in each) and the four-state simulation. ``make signoff`` ended with status 0 at 04:41. ``make reports`` wrote ``runs/run_g/``: the timing summary with the worst paths and the IR summary with the electromigration tables and the drop map (``scripts/release_reports.py``), and the cell growth (``scripts/cell_growth.tcl``, ``make cell-growth``).
+
+Clock trees, func at the slow corner: ``clk_core`` ungated registers 2.648 to 3.206 ns, gated 2.444 to 3.554 ns, SRAM ``A_CLK`` 2.551 to 2.914 ns, ``clk_link`` 2.451 to 2.860 ns. In shift the SPI registers behind their mux arrive at 2.134 to 3.499 ns. Cell area grew 21.3% from global placement to the final database: the tree 11.3%, hold buffers 7.4%, repair buffers 2.1%.
 
 The release run
 ---------------
 
-The release run (``signoff run signoff/pipirima.toml --release --out build/signoff/release``) was started twice in the same checkout beside ``make signoff``'s sign-off, since after it there would be no time for it in the session:
+The release run (``signoff run signoff/pipirima.toml --release --out build/signoff/release``) was started twice in the same checkout beside ``make signoff``'s sign-off, since a run after it would not have ended within the session:
 
 - at 02:00, with the sign-off just begun. At 02:17 the two runs held 42 of 47 GB and 5 GB was free, so the release run was stopped by hand (exit 143) after it had passed lock, design, size, bench, placement, structure, antenna, equiv, coverage, crossings and macros.
-- at 03:34, when the sign-off had only its timing left. A watchdog stopped it at 03:56, when free memory fell to 2 GB, after it had passed lock, design, size, bench and the checks up to coverage.
+- at 03:34, when the sign-off had only its bist timing sessions left. A watchdog stopped it at 03:56, when free memory fell to 2 GB, after it had passed lock, design, size, bench and the checks up to coverage.
 
 Neither gives a verdict. The sign-off command alone holds about 13 GB in its own process, and each timing session about 2.4 GB, so two runs do not fit in this machine's memory side by side. The release run has to follow ``make signoff`` alone.
+
+The release run, and so release 1.0 and its tag, are left for a session that starts it on this checkout with the machine to itself.

@@ -528,6 +528,28 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      -
      -
      -
+   * - run G, sign-off
+     - ``078b3ee``
+     - sign-off of the final database
+     - +0.028 (sign-off)
+     - 0
+     - +0.157 (slow), +0.064 (fast)
+     - 0
+     - 0
+     - 2.262
+     - 52.2%
+     - 96,051
+   * - run G, release run (two attempts)
+     - ``078b3ee``, pending list of ``df6838a``
+     - stopped for memory beside run G's sign-off, no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -551,4 +573,4 @@ Records
 - The fifth full pass, run G, with the ECO's setup margin, and two release runs stopped for memory (``15_fifth_full_pass.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
-The picture in ``doc/layout.png`` shows the final database of the fourth full pass (run E, ``67d9151``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
+The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
