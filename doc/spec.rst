@@ -458,6 +458,45 @@ Crossings
 - ``bist_start`` passes through ``sync_bit`` into the core. ``test_mode`` and ``scan_en`` are static in functional operation.
 - A receive FIFO overflow reaches the core as a request level, which ``link_rx`` holds until the core's acknowledge level comes back through ``sync_bit``. ``csr`` sets ``STATUS.RX_OVERFLOW`` on the rising edge of the synchronized request. Drops during the handshake raise the request again afterwards, so no overflow is lost, even while ``clk_core`` stands still.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The table lists every exception of the three modes' constraints. ``bist`` reads the functional constraints unchanged, so its rows are those of ``func``. ``shift`` has one clock and no exception: every path in it is timed at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - modes
+     - exception
+     - reason
+   * - func, bist
+     - setup false path from each clock through every ``SCD`` pin to the same clock
+     - ``scan_en`` is held low in these modes, so every scan flop captures ``D`` and no ``SCD`` value is ever taken. This is the only exception inside one clock, and its proof follows the table.
+   * - func, bist
+     - 18 ns bound from ``smp_data`` through the chain heads to ``clk_core`` and ``spi_sck``
+     - a chain that starts on a core or SPI flop begins with a crossing from a link input. The paths are never captured in these modes, and the bound (10 ns of input delay plus the 8 ns of a crossing) keeps the wire from the pad as short as any other crossing.
+   * - func, bist
+     - 8 ns bound from ``rst_n`` and ``bist_start``, no hold check
+     - both inputs are asynchronous and reach synchronizers only
+   * - func, bist
+     - 12 ns bound to ``irq``, ``bist_done`` and ``bist_fail``, no hold check
+     - status levels that the host polls with no clock of ours
+   * - func, bist
+     - 8 ns bound each way between ``clk_link`` and ``clk_core``, no hold check
+     - asynchronous clocks. The bound holds the bits of a Gray pointer and the FIFO words within one core period of each other at their synchronizers.
+   * - func, bist
+     - 8 ns bound each way between ``spi_sck`` and ``clk_core``, no hold check
+     - asynchronous clocks. The bound lets a held address, data word or read word settle before the synchronized flag that qualifies it.
+
+The setup false path through ``SCD`` rests on three facts:
+
+- ``func.sdc`` sets ``scan_en`` to 0 by case analysis, and ``bist.sdc`` reads ``func.sdc``. On a board ``scan_en`` is tied low (integration notes, Clocks and reset).
+- Every scan flop's ``SCE`` is driven from the ``scan_en`` pad through buffers only, with no inverter or gate on the way. The scan check's ``scan enable`` item tests this on the final database (``make own-scan``), and it fails when one flop's ``SCE`` is moved to another net (``runs/16_release.rst``).
+- With ``SCE`` low the kit's scan flops capture ``D``, so a value at ``SCD`` never reaches a register.
+
+Hold through ``SCD`` stays checked in every mode. A step of a chain between two clocks falls under the crossing bounds.
+
 Test
 ----
 
