@@ -1,7 +1,7 @@
 Release run
 ===========
 
-Run R is the release run of release 1.0. It is a clean checkout of ``3bba28b``, which has the flow inputs of run G (``078b3ee``). It ran ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--release`` from an empty ``build/`` in ``/var/cache``, with ``HOME`` an empty folder and nothing else large on the machine. The Makefile passes ``SIGNOFF_RECORD`` to the main sign-off run, so this one run rebuilt every flow stage, gave the sign-off and the release verdict, and then ran the own checks and the reports. No stage was reused from run G, whose build no longer exists. The run started at 14:33.
+Run R is the release run of release 1.0. It is a clean checkout of ``3bba28b``, which has the flow inputs of run G (``078b3ee``). It ran ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--release`` from an empty ``build/`` in ``/var/cache``, with ``HOME`` an empty folder and nothing else large on the machine. The Makefile passes ``SIGNOFF_RECORD`` to the main sign-off run, so this one run rebuilt every flow stage, gave the sign-off and the release verdict, and then ran the own checks and the reports. No stage was reused from run G, whose build no longer exists. The run started at 14:33 and did not reach its sign-off within the session.
 
 Scan enable on a bad database
 -----------------------------
@@ -42,3 +42,45 @@ The floorplan database of this run holds 10,696 tie cells (77,627 um2), read wit
      - 10
 
 Every tie cell drives one pin, since ``repair_tie_fanout`` runs in ``flow/floorplan.tcl`` and again in ``flow/place.tcl``.
+
+Stages
+------
+
+The flow stages repeated run G's figures to the last digit as far as the run went:
+
+.. list-table:: Run R against run G, slow corner for setup, fast for hold, flow reports
+   :header-rows: 1
+
+   * - stage
+     - run R setup WNS, TNS (ns), hold (ns)
+     - run G
+     - stage ended
+   * - clock tree, after repair
+     - -1.571, -6.873, +0.145
+     - -1.571, -6.87, +0.145
+     - 15:12
+   * - global route, after repair
+     - -0.292, -5.022, +0.101
+     - -0.292, -5.02, +0.101
+     - 17:17
+   * - detailed route
+     - -0.215, -0.620, +0.064
+     - -0.215, -0.62, +0.064
+     - 19:32
+   * - ECO
+     - rounds at +0.015, +0.076, +0.080, +0.080 on the extracted wires, 16 cells, 57 nets to route again, as in run G. Stopped in the reroute.
+     - +0.028, 0, +0.064
+     - stopped
+
+The stages ran slower than in run G, on the same eight threads. Synthesis to the scan stitch took 21 minutes and the tree 16, but global route with its repair took 1 h 50 min and detailed route with its antenna repair 2 h 15 min. Run G reached the end of its flow, the GDS and the hand-off views in 3 h 34 min, and this run had only reached the ECO at 5 h 1 min.
+
+The run stopped
+---------------
+
+At that pace the sign-off would have started at about 20:40 and given its verdict after 23:00, beyond the session's end. The run was therefore stopped by hand at 20:10, in the ECO's reroute of the 57 nets, and gave no release verdict. Release 1.0 is not made and ``v1.0`` is not set.
+
+A release run needs about seven hours on this machine from an empty build (4 h 30 min to 5 h of flow, GDS and views, 2 h 26 min of sign-off, then the own checks and reports). It must start at the very beginning of a session and have the machine to itself.
+
+A release cannot be taken in parts: ``signoff run --only lock,design,bench,mutants --release`` answers ``SIGNOFF ERROR: a release runs every check: drop --only``. So the release's list of surviving mutants is not known from a run of this project. The README lists the fourth survivor that the release is expected to show, ``rtl/sram_wrap.sv:76``, found by reading the RTL and the kit's macro model, which writes through on a read while the write enable is high.
+
+Not done in this run: the sign-off and release verdict, the own checks, the reports, the ``git diff --stat`` of the release checkout against the tagged commit, and the tag.

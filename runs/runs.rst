@@ -550,6 +550,17 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      -
      -
      -
+   * - run R, release run
+     - ``3bba28b`` (flow inputs of ``078b3ee``)
+     - ECO, stopped at the session's end before sign-off, no verdict
+     - tree -1.571, global route -0.292, route -0.215, equal to run G
+     - -0.620 (route)
+     - +0.064 (route)
+     - 0
+     - 0
+     -
+     -
+     -
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -571,6 +582,7 @@ Records
 - The third full pass, run C in four attempts, and the ECO trial D (``13_third_full_pass.rst``).
 - The fourth full pass, run E, with the ECO trials F and the scan stitcher's synchronizer order (``14_fourth_full_pass.rst``).
 - The fifth full pass, run G, with the ECO's setup margin, and two release runs stopped for memory (``15_fifth_full_pass.rst``).
+- The release run R, stopped before its sign-off, with the scan-enable item's failure on a bad database and the tie cells by pin (``16_release.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
