@@ -1,10 +1,15 @@
 Release run
 ===========
 
-Run R is the release run of release 1.0. It is a clean checkout of ``3bba28b``, which has the flow inputs of run G (``078b3ee``). It ran ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--release`` from an empty ``build/`` in ``/var/cache``, with ``HOME`` an empty folder and nothing else large on the machine. The Makefile passes ``SIGNOFF_RECORD`` to the main sign-off run, so this one run rebuilt every flow stage, gave the sign-off and the release verdict, and then ran the own checks and the reports. No stage was reused from run G, whose build no longer exists. The run started at 14:33 and did not reach its sign-off within the session.
+Release 1.0 was taken in two runs. Run R built the flow from an empty build and was stopped in the ECO at a session's end. Run S, in the next session, reused run R's build through detailed route and ran the ECO, the GDS, the hand-off views and the release sign-off.
+
+Run R
+-----
+
+Run R is the first release run of release 1.0. It is a clean checkout of ``3bba28b``, which has the flow inputs of run G (``078b3ee``). It ran ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--release`` from an empty ``build/`` in ``/var/cache``, with ``HOME`` an empty folder and nothing else large on the machine. The Makefile passes ``SIGNOFF_RECORD`` to the main sign-off run, so this one run rebuilt every flow stage, gave the sign-off and the release verdict, and then ran the own checks and the reports. No stage was reused from run G, whose build no longer exists. The run started at 14:33 and did not reach its sign-off within the session.
 
 Scan enable on a bad database
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification's table of timing exceptions proves the setup false path through ``SCD`` partly with the scan check's ``scan enable`` item, which had not yet been seen to fail. A copy of this run's scan-stitched database had one flop's ``SCE`` moved from the ``scan_en`` tree to another net (``u_core/u_clk_rst.fifo_core_run$_DFF_PN0_``, onto the net of its own ``RESET_B``), with a few lines of OpenROAD (``findITerm SCE``, ``disconnect``, ``connect``, ``write_db``). The scan check on that copy::
 
@@ -15,7 +20,7 @@ The specification's table of timing exceptions proves the setup false path throu
 It exited with status 1. On the unchanged copy the same item passed (``0 scan flops not enabled by the scan_en pad``, ``SCAN CHECK PASS``).
 
 Tie cells
----------
+~~~~~~~~~
 
 The floorplan database of this run holds 10,696 tie cells (77,627 um2), read with a short OpenROAD query over every ``sg13g2_tie*`` instance and the pins on its output net:
 
@@ -44,7 +49,7 @@ The floorplan database of this run holds 10,696 tie cells (77,627 um2), read wit
 Every tie cell drives one pin, since ``repair_tie_fanout`` runs in ``flow/floorplan.tcl`` and again in ``flow/place.tcl``.
 
 Stages
-------
+~~~~~~
 
 The flow stages repeated run G's figures to the last digit as far as the run went:
 
@@ -75,7 +80,7 @@ The flow stages repeated run G's figures to the last digit as far as the run wen
 The stages ran slower than in run G, on the same eight threads. Synthesis to the scan stitch took 21 minutes and the tree 16, but global route with its repair took 1 h 50 min and detailed route with its antenna repair 2 h 15 min. Run G reached the end of its flow, the GDS and the hand-off views in 3 h 34 min, and this run had only reached the ECO at 5 h 1 min.
 
 The run stopped
----------------
+~~~~~~~~~~~~~~~
 
 At that pace the sign-off would have started at about 20:40 and given its verdict after 23:00, beyond the session's end. The run was therefore stopped by hand at 20:10, in the ECO's reroute of the 57 nets, and gave no release verdict. Release 1.0 is not made and ``v1.0`` is not set.
 
@@ -84,3 +89,59 @@ A release run needs about seven hours on this machine from an empty build (4 h 3
 A release cannot be taken in parts: ``signoff run --only lock,design,bench,mutants --release`` answers ``SIGNOFF ERROR: a release runs every check: drop --only``. So the release's list of surviving mutants is not known from a run of this project. The README lists the fourth survivor that the release is expected to show, ``rtl/sram_wrap.sv:76``, found by reading the RTL and the kit's macro model, which writes through on a read while the write enable is high.
 
 Not done in this run: the sign-off and release verdict, the own checks, the reports, the ``git diff --stat`` of the release checkout against the tagged commit, and the tag.
+
+Run S
+-----
+
+Run S is the release run of release 1.0. It is a clean checkout of ``2791417``, whose ``build/`` is a link to run R's build folder, ``/var/cache/pipirima/runR/build``. ``git diff --stat 3bba28b 2791417 -- rtl constraints flow signoff tb design.json Makefile`` printed nothing, so its flow inputs are run R's, which are run G's (``078b3ee``). It ran::
+
+   make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--release
+
+with ``HOME`` an empty folder and nothing else large on the machine, from 20:44.
+
+Stages reused and rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage hashes in ``build/flow/*.sha`` are taken over the content of each stage's inputs. Those of synthesis, floorplan, grid, global placement, placement, scan, tree, global route and detailed route were unchanged, and ``make`` reused run R's databases of those stages. Its first command was the extraction of ``5_2_route.odb`` that opens the ECO stage, whose database run R had not written. The ECO, the final database, the GDS, the hand-off views and their read-back were built in this run. No stage was rebuilt that should have been reused.
+
+The ECO repeated run G's figures: repair rounds at +0.015, +0.076, +0.080 and +0.080 ns on the extracted wires, 16 cells changed or added and 57 nets routed again, no violation in shift (setup +0.815 ns, hold +0.064 ns), and after the second functional pass a worst setup slack of +0.028 ns and hold of +0.064 ns with no negative slack, on the flow's extraction. It ended at 21:30, the GDS at 21:47 and the read-back of the views at 21:55. The sign-off started at 21:56.
+
+Sign-off
+~~~~~~~~
+
+The release sign-off printed, up to its routing check::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  bench        17 of 17 items passed, 159 s
+   PASS  structure    7 of 7 items passed, 192 s
+   PASS  placement    3 of 3 items passed, 246 s
+   PASS  antenna      1 of 1 items passed, 355 s
+   PASS  coverage     3 of 3 items passed, 451 s
+   PASS  crossings    14 of 14 items passed, 531 s
+   PASS  equiv        6 of 6 items passed, 563 s
+   PASS  mutants      2 of 2 items passed, 3903 s
+   PASS  gatesim      24 of 24 items passed, 4469 s
+   PASS  drc          3 of 3 items passed, 4614 s
+   PASS  rtl          7 of 7 items passed, 4718 s
+   PASS  lvs          22 of 22 items passed, 4964 s
+   PASS  macros       7 of 7 items passed, 8232 s
+   PASS  grid         11 of 11 items passed, 8283 s
+   PASS  power        5 of 5 items passed, 9047 s
+   PASS  ir           2 of 2 items passed, 9463 s
+   PASS  routing      6 of 6 items passed, 11068 s
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The mutants check passed with four survivors, as printed::
+
+   note: survivor 7 (all): rtl/mbist.sv:110: bit 1 of a constant inverted in 'step == 3'd3', in the logic of u_core.u_mbist.bist_en (Yosys's $eq, pin B, bit 1 of 2)
+   note: survivor 10 (all): rtl/dfe.sv:185: u_core.u_dfe.fetch_sym[1] inverted (Yosys's $dff, pin Q, bit 1 of 5)
+   note: survivor 13 (all): rtl/sram_wrap.sv:76: u_core.u_corr1.bist_wen_q stuck at 1
+   note: survivor 26 (all): rtl/scheduler.sv:595: 'update_busy && !upd_done' stuck at 1 in 'update_busy && !upd_done && !update_done_pending', in the logic of u_core.u_scheduler.timer
+
+These are run G's three and the fourth that the README expected at a release, ``rtl/sram_wrap.sv:76``, which only the three BIST fault runs kill. Those runs are ``[[extra_bench]]`` entries, which the command does not count at a release. In run G's sign-off, which was not a release, the mutants check counted them and printed no survivor at ``sram_wrap.sv``. They last ran in this session, beside run S: ``signoff run signoff/pipirima.toml --only lock,bench`` in a separate clone of ``2791417`` built the bench (its bench check lists the twelve ``[[run]]`` entries and not the extra ones), and that bench binary then ran each entry's plusargs with ``+period_ns=8.695``. Each of the three printed its fault (``stuck1 at word 000001a5 bit 37`` in ``u_corr1``, ``transition at word 000001ff bit 0`` in ``u_ring2``, ``coupling at word 00000100 bit 63`` in ``u_dint0``) and ``BENCH PASS``, and exited with status 0.
