@@ -82,7 +82,7 @@ The stages ran slower than in run G, on the same eight threads. Synthesis to the
 The run stopped
 ~~~~~~~~~~~~~~~
 
-At that pace the sign-off would have started at about 20:40 and given its verdict after 23:00, beyond the session's end. The run was therefore stopped by hand at 20:10, in the ECO's reroute of the 57 nets, and gave no release verdict. Release 1.0 is not made and ``v1.0`` is not set.
+At that pace the sign-off would have started at about 20:40 and given its verdict after 23:00, beyond the session's end. The run was therefore stopped by hand at 20:10, in the ECO's reroute of the 57 nets, and gave no release verdict. Run S, below, gave it.
 
 A release run needs about seven hours on this machine from an empty build (4 h 30 min to 5 h of flow, GDS and views, 2 h 26 min of sign-off, then the own checks and reports). It must start at the very beginning of a session and have the machine to itself.
 
@@ -109,7 +109,7 @@ The ECO repeated run G's figures: repair rounds at +0.015, +0.076, +0.080 and +0
 Sign-off
 ~~~~~~~~
 
-The release sign-off printed, up to its routing check::
+The release sign-off printed::
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
@@ -133,6 +133,46 @@ The release sign-off printed, up to its routing check::
    PASS  power        5 of 5 items passed, 9047 s
    PASS  ir           2 of 2 items passed, 9463 s
    PASS  routing      6 of 6 items passed, 11068 s
+   PASS  parasitics   3 of 3 items passed, 16265 s
+   PASS  electrical   28 of 28 items passed, 16265 s
+   PASS  slack        57 of 57 items passed, 16273 s
+   PASS  corners      15 of 15 items passed, 16273 s
+   PASS  constrained  26 of 26 items passed, 16462 s
+   PASS  exceptions   3 of 3 items passed, 16462 s
+   PASS  clocks       21 of 21 items passed, 16463 s
+   PASS  sdc          31 of 31 items passed, 16463 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_channels=12 bench_update_cycles=9612 bench_bist_cycles=10250 bench_single_channel_symbol_cycles=68.04 bench_symbol_cycles=47.49 synth_cells=1.0495e+05 die_area_um2=1.1267e+07 core_area_um2=6.9215e+06 cell_area_um2=2.2617e+06 wire_length_um=7.1126e+06 power_mw=78.869 period_ns=8.695 setup_slack_ns=0.02762 hold_slack_ns=0.063965 timed_endpoints=72612 exceptions=19 excepted_endpoints=29062 max_delays_ns=38 probe_round_cycles=1.1534e+05
+   SIGNOFF PASS pipirima: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The verdict came at 02:31, after 16,463 s, with ``release: true`` in ``report.json``. The release items, as printed and as ``report.json`` gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - record
+     - pass, 21 of 21: no figure missing from ``runs/signoff.csv`` and none recorded but not measured; each of the 19 figures equal to run G's record (for example ``setup_slack_ns`` 0.02762, recorded as 0.02762, within 0.174; ``power_mw`` 78.869, recorded as 78.869, within 1.58; ``excepted_endpoints`` 29062, recorded as 29062)
+   * - rebuilt
+     - not applicable: no ``[[rebuilt]]`` view is listed
+   * - faults
+     - not applicable: no ``[[fault]]`` is listed for this run
+   * - frozen
+     - not applicable: the configuration freezes nothing
+   * - levels
+     - not applicable: no macro is a hardened block with a GDS and no netlist (its figure ``all_levels_cells`` is 96,051)
+   * - goals
+     - pass, 4 of 4: probe round 115,344 cycles (at most 144,000), 47.49 cycles a symbol (at most 48), BIST 10,250 cycles (at most 16,000), die area 1.1267e+07 um2 (at most 1.1267e+07)
+
+The exceptions check's note names the in-clock false path at ``constraints/func.sdc:28`` as needing the project's proof, which the specification's table of timing exceptions gives (Clocks and resets, Timing exceptions).
+
+The power and IR run in BIST activity, beside it, passed power (86.927 mW) and IR. ``signoff/pending`` is empty, and nothing was open.
+
+The sign-off took 4 h 34 min against run G's 2 h 26 min. Its timing sessions wrote their path tables one at a time per mode on one thread each: func's slow corner from 21:58 to 00:14, bist's slow and fast corners from 00:13 to about 02:25. Run G's sign-off of the same configuration took 8,779 s; the cause of the difference was not looked into.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -145,3 +185,22 @@ The mutants check passed with four survivors, as printed::
    note: survivor 26 (all): rtl/scheduler.sv:595: 'update_busy && !upd_done' stuck at 1 in 'update_busy && !upd_done && !update_done_pending', in the logic of u_core.u_scheduler.timer
 
 These are run G's three and the fourth that the README expected at a release, ``rtl/sram_wrap.sv:76``, which only the three BIST fault runs kill. Those runs are ``[[extra_bench]]`` entries, which the command does not count at a release. In run G's sign-off, which was not a release, the mutants check counted them and printed no survivor at ``sram_wrap.sv``. They last ran in this session, beside run S: ``signoff run signoff/pipirima.toml --only lock,bench`` in a separate clone of ``2791417`` built the bench (its bench check lists the twelve ``[[run]]`` entries and not the extra ones), and that bench binary then ran each entry's plusargs with ``+period_ns=8.695``. Each of the three printed its fault (``stuck1 at word 000001a5 bit 37`` in ``u_corr1``, ``transition at word 000001ff bit 0`` in ``u_ring2``, ``coupling at word 00000100 bit 63`` in ``u_dint0``) and ``BENCH PASS``, and exited with status 0.
+
+Own checks and reports
+~~~~~~~~~~~~~~~~~~~~~~
+
+The own checks of ``make signoff`` passed on run S's final database:
+
+- floorplan: die 3356.640 um square, 52.2% utilization, 64 pads with the pad list, keep-out empty;
+- macro paths: ``MACRO PATHS PASS: 2520 macro pins at least 0.43 ns on 6_final.odb``. The worst of them is 1.336 ns, from ``u_ring2``'s ``A_CLK`` to ``rdata[53]`` (read data to capture); the worst into a functional port is 5.622 ns at ``u_dint0``'s ``A_WEN``, and into a BIST port 5.601 ns at ``u_dint1``'s ``A_BIST_WEN``;
+- electromigration: ``EM PASS``;
+- scan: ``SCAN CHECK PASS``, 8 chains of 1,785 or 1,786 flops, 0.06% apart, 14,281 of 14,281 scan flops, ``scan enable: 0 scan flops not enabled by the scan_en pad``;
+- scan shift: ``SCAN SHIFT PASS``, 0 wrong of 300 to 302 bits on each chain;
+- four-state: ``XPROP PASS``.
+
+``make signoff`` ended with status 0 at 02:52. ``make reports`` wrote the timing summary, the IR summary and drop map and the cell growth, which are equal byte for byte to run G's in ``runs/run_g/`` (``cmp``), and the clock-tree reports, of which ``runs/run_s/`` holds func and shift at the slow corner.
+
+Tag and flow inputs
+~~~~~~~~~~~~~~~~~~~
+
+``v1.0`` is set on the commit that adds this record. ``git diff --stat 2791417 v1.0 -- rtl constraints flow signoff tb design.json Makefile``, between run S's checkout and the tagged commit, printed nothing, so the tagged flow inputs are those that run S signed off. The commits between them touch ``README.rst`` and ``runs/`` only.
