@@ -203,4 +203,4 @@ The own checks of ``make signoff`` passed on run S's final database:
 Tag and flow inputs
 ~~~~~~~~~~~~~~~~~~~
 
-``v1.0`` is set on the commit that adds this record. ``git diff --stat 2791417 v1.0 -- rtl constraints flow signoff tb design.json Makefile``, between run S's checkout and the tagged commit, printed nothing, so the tagged flow inputs are those that run S signed off. The commits between them touch ``README.rst`` and ``runs/`` only.
+``v1.0`` is set on the commit that completes this record (its last lines and two README wording fixes follow the commit that adds the verdict). ``git diff --stat 2791417 v1.0 -- rtl constraints flow signoff tb design.json Makefile``, between run S's checkout and the tagged commit, printed nothing, so the tagged flow inputs are those that run S signed off. The commits between them touch ``README.rst`` and ``runs/`` only (``git diff --stat 2791417 v1.0`` lists no other path).
