@@ -88,7 +88,7 @@ A release run needs about seven hours on this machine from an empty build (4 h 3
 
 A release cannot be taken in parts: ``signoff run --only lock,design,bench,mutants --release`` answers ``SIGNOFF ERROR: a release runs every check: drop --only``. So the release's list of surviving mutants is not known from a run of this project. The README lists the fourth survivor that the release is expected to show, ``rtl/sram_wrap.sv:76``, found by reading the RTL and the kit's macro model, which writes through on a read while the write enable is high.
 
-Not done in this run: the sign-off and release verdict, the own checks, the reports, the ``git diff --stat`` of the release checkout against the tagged commit, and the tag.
+Not done in this run: the sign-off and release verdict, the own checks, the reports, the ``git diff --stat`` of the release checkout against the tagged commit, and the release commit.
 
 Run S
 -----
@@ -200,7 +200,7 @@ The own checks of ``make signoff`` passed on run S's final database:
 
 ``make signoff`` ended with status 0 at 02:52. ``make reports`` wrote the timing summary, the IR summary and drop map and the cell growth, which are equal byte for byte to run G's in ``runs/run_g/`` (``cmp``), and the clock-tree reports, of which ``runs/run_s/`` holds func and shift at the slow corner.
 
-Tag and flow inputs
-~~~~~~~~~~~~~~~~~~~
+Release commit and flow inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``v1.0`` is set on the commit that completes this record (its last lines and two README wording fixes follow the commit that adds the verdict). ``git diff --stat 2791417 v1.0 -- rtl constraints flow signoff tb design.json Makefile``, between run S's checkout and the tagged commit, printed nothing, so the tagged flow inputs are those that run S signed off. The commits between them touch ``README.rst`` and ``runs/`` only (``git diff --stat 2791417 v1.0`` lists no other path).
+Release 1.0 is commit ``5b4d2c3``, the commit that completes this record (its last lines and two README wording fixes follow the commit that adds the verdict). A tag was also set on it in the working repository, but tags are not delivered with the repository, so the release is named by its commit. ``git diff --stat 2791417 5b4d2c3 -- rtl constraints flow signoff tb design.json Makefile``, between run S's checkout and the release commit, prints nothing, so the released flow inputs are those that run S signed off. The commits between them touch ``README.rst`` and ``runs/`` only (``git diff --stat 2791417 5b4d2c3`` lists no other path).

@@ -593,7 +593,7 @@ Records
 - The third full pass, run C in four attempts, and the ECO trial D (``13_third_full_pass.rst``).
 - The fourth full pass, run E, with the ECO trials F and the scan stitcher's synchronizer order (``14_fourth_full_pass.rst``).
 - The fifth full pass, run G, with the ECO's setup margin, and two release runs stopped for memory (``15_fifth_full_pass.rst``).
-- Release 1.0: run R, stopped before its sign-off, with the scan-enable item's failure on a bad database and the tie cells by pin; run S, the release run on run R's build, with its verdict, surviving mutants, own checks and the tag (``16_release.rst``).
+- Release 1.0: run R, stopped before its sign-off, with the scan-enable item's failure on a bad database and the tie cells by pin; run S, the release run on run R's build, with its verdict, surviving mutants, own checks and the release commit (``16_release.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
