@@ -88,7 +88,7 @@ A release run needs about seven hours on this machine from an empty build (4 h 3
 
 A release cannot be taken in parts: ``signoff run --only lock,design,bench,mutants --release`` answers ``SIGNOFF ERROR: a release runs every check: drop --only``. So the release's list of surviving mutants is not known from a run of this project. The README lists the fourth survivor that the release is expected to show, ``rtl/sram_wrap.sv:76``, found by reading the RTL and the kit's macro model, which writes through on a read while the write enable is high.
 
-Not done in this run: the sign-off and release verdict, the own checks, the reports, the ``git diff --stat`` of the release checkout against the tagged commit, and the release commit.
+Not done in this run: the sign-off and release verdict, the own checks, the reports, the ``git diff --stat`` of the release checkout against the release commit, and naming the release commit.
 
 Run S
 -----
