@@ -76,7 +76,7 @@ own-xprop:
 # growth of cell area from global placement to the final database by cell class, and the hand-off's timing and
 # IR summaries from the two sign-off runs.
 REPORT_DIR = build/reports
-.PHONY: reports clock-tree-report cell-growth release-reports
+.PHONY: reports clock-tree-report cell-growth release-reports tree-power
 reports: clock-tree-report cell-growth release-reports
 
 release-reports:
@@ -97,3 +97,15 @@ cell-growth:
 	mkdir -p $(REPORT_DIR)
 	CHECK_ODBS="$(addprefix $(FLOW_DIR)/,4_1_global_place.odb 5_cts.odb 5_1_grt.odb 6_final.odb)" \
 	  CHECK_REPORT=$(REPORT_DIR)/cell_growth.txt openroad -exit -no_init -threads 4 scripts/cell_growth.tcl
+
+# Clock-tree power at the typical corner, with each gated subtree at the rate that the workload measured at its
+# gate: the tree stage on the placement estimate, and the final database on sign-off's extraction beside
+# sign-off's own figure for the same cells. TREE_ACTIVITY can name an earlier release's activity.
+TREE_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+tree-power: | $(SRAM_VIEWS)
+	mkdir -p $(REPORT_DIR)
+	CHECK_ODB=$(FLOW_DIR)/5_cts.odb CHECK_ACTIVITY=$(TREE_ACTIVITY) CHECK_REPORT=$(REPORT_DIR)/tree_power_5_cts.txt \
+	  openroad -exit -no_init -threads 4 scripts/tree_power.tcl
+	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef CHECK_ACTIVITY=$(TREE_ACTIVITY) \
+	  CHECK_REFERENCE=$(SIGNOFF_OUT)/power/instances.tsv CHECK_REPORT=$(REPORT_DIR)/tree_power_final.txt \
+	  openroad -exit -no_init -threads 4 scripts/tree_power.tcl
