@@ -39,12 +39,14 @@ foreach library $libraries {
 }
 read_db $odb
 if {$spef ne ""} {
-  # Under a kept module the tree builder escapes the slashes in its names (clknet_0_u_core\/u_csr/last_clk),
-  # and sign-off's extraction writes them plain. The names are made plain here, in memory only, or about
-  # 2,000 clock nets would read no parasitics.
-  foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-    if {[regsub -all {\\/} [$object getName] / plain]} {
-      $object rename $plain
+  # Under a kept module the tree builder escapes the slashes in its names (clknet_0_u_core\/u_csr/last_clk).
+  # The flow's own extraction keeps them, and sign-off's writes them plain, so the names are made plain for
+  # the latter, in memory only. Otherwise about 2,000 clock nets would read no parasitics.
+  if {[catch {exec grep -m1 -c {\\/} $spef}]} {
+    foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+      if {[regsub -all {\\/} [$object getName] / plain]} {
+        $object rename $plain
+      }
     }
   }
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -77,126 +79,9 @@ if {[dict size $periods] == 0} {
 }
 
 # TREE WALK
-# Each clock is followed from its pad through buffers, inverters, delay cells, clock gates and the functional
-# input (A0) of the test clock muxes. A buffer or inverter without loads is one of the builder's dummy loads.
-# Level is the number of tree cells from the pad, so the first buffer is level 1.
 set block [ord::get_db_block]
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# Step that made a tree cell, read from its name (flow/cts.tcl and the resizer's naming)
-proc tree_step {name master} {
-  if {[string match sg13g2_slgcp* $master]} {
-    return "clock gate"
-  }
-  if {[string match *clock_mux* $name]} {
-    return "clock mux"
-  }
-  if {[regexp {_split\d+$} $name]} {
-    return "split"
-  }
-  if {[regexp {_far\d+$} $name]} {
-    return "far leaf"
-  }
-  if {[string match *_clock_buffer $name]} {
-    return "macro clock"
-  }
-  if {[regexp {(^|/)clkload\d+$} $name]} {
-    return "builder dummy load"
-  }
-  if {[string match clkbuf_* $name] || [string match */clkbuf_* $name]} {
-    return "builder tree"
-  }
-  if {[regexp {(^|/)hold\d+$} $name]} {
-    return "hold repair"
-  }
-  if {[regexp {(^|/)(place|rebuffer|split|wire|max_cap|max_length|input|output|fanout|load_slew)\d+$} $name]} {
-    return "timing repair"
-  }
-  return "other"
-}
-
-set tree {}
-set registers {}
-set macros 0
-set test_taps {}
-set other_loads {}
-set gates {}
-set queue {}
-dict for {clock period} $periods {
-  set pad [$block findInst u_pad_$clock]
-  if {$pad eq "NULL" || [set root [[$pad findITerm p2c] getNet]] eq "NULL"} {
-    utl::error FLW 343 "clock $clock has no pad u_pad_$clock driving the core"
-  }
-  lappend queue [list $root $clock 0 "" [expr {2.0e9 / $period}] 0.5]
-}
-set visited {}
-for {set next 0} {$next < [llength $queue]} {incr next} {
-  lassign [lindex $queue $next] net clock depth gate density duty
-  if {[dict exists $visited $net]} {
-    continue
-  }
-  dict set visited $net 1
-  foreach load [net_loads $net] {
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$load getMTerm] getName]
-    set name [$inst getName]
-    set below [expr {$depth + 1}]
-    if {[regexp {^sg13g2_(s?df|dl[hl])} $master]} {
-      lappend registers [list $inst $pin $clock $depth $gate $density $duty]
-    } elseif {[string match sg13g2_slgcp* $master] && $pin eq "CLK"} {
-      lappend tree [list $inst $clock $below $gate $density $duty]
-      lappend gates [list $inst $clock $density $duty]
-      # The gated clock's rate is filled in once the workload's activity is read.
-      lappend queue [list [output_net $inst] $clock $below $name GATED 0]
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-      lappend tree [list $inst $clock $below $gate $density $duty]
-      set output [output_net $inst]
-      if {$output ne "NULL"} {
-        lappend queue [list $output $clock $below $gate $density $duty]
-      }
-    } elseif {[string match *clock_mux* $name] && $pin eq "A0"} {
-      lappend tree [list $inst $clock $below $gate $density $duty]
-      lappend queue [list [output_net $inst] $clock $below $gate $density $duty]
-    } elseif {[string match *clock_mux* $name] && $pin eq "A1"} {
-      lappend test_taps [list $inst $density $duty]
-    } elseif {$master eq $macro_master} {
-      incr macros
-    } elseif {$master ne "sg13g2_antennanp"} {
-      lappend other_loads "$name/$pin"
-    }
-  }
-}
-if {[llength $tree] == 0 || [llength $registers] == 0} {
-  utl::error FLW 344 "no clock tree found from the clock pads in $odb"
-}
+source scripts/clock_walk.tcl
+walk_clock_tree $block $periods
 
 # GATED SUBTREES
 # A gated subtree toggles at the rate that the workload measured at its gate's output. The gate's own enable
@@ -298,21 +183,45 @@ foreach entry $registers {
   }
 }
 
+# REFERENCE
+# Sign-off's instance table, when given, puts its own figure for the same cells beside every row.
+set reference {}
+if {$reference_file ne ""} {
+  set wanted_cells {}
+  foreach entry [concat $tree $registers] {
+    dict set wanted_cells [string map {\\ {}} [[lindex $entry 0] getName]] 1
+  }
+  set channel [open $reference_file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[dict exists $wanted_cells [lindex $fields 0]]} {
+      dict set reference [lindex $fields 0] [expr {[lindex $fields 5] * 1e3}]
+    }
+  }
+  close $channel
+  if {[dict size $reference] != [dict size $wanted_cells]} {
+    utl::error FLW 348 "[file tail $reference_file] holds [dict size $reference] of the [dict size $wanted_cells] tree cells and registers"
+  }
+}
+
 # POWER
 # Figures are mW. A tree cell's switching power is that of the net it drives, with the registers' clock pins.
 proc power_of {inst} {
   set values [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]]
-  return [lmap value [lrange $values 0 2] {expr {$value * 1e3}}]
+  set values [lmap value [lrange $values 0 2] {expr {$value * 1e3}}]
+  set name [string map {\\ {}} [$inst getName]]
+  lappend values [expr {[dict exists $::reference $name] ? [dict get $::reference $name] : 0.0}]
+  return $values
 }
 proc add {table key values} {
   upvar $table sums
   if {![info exists sums($key)]} {
-    set sums($key) {0 0.0 0.0 0.0}
+    set sums($key) {0 0.0 0.0 0.0 0.0}
   }
-  lassign $sums($key) count internal switching leakage
-  lassign $values add_internal add_switching add_leakage
-  set sums($key) [list [incr count] [expr {$internal + $add_internal}] [expr {$switching + $add_switching}] \
-    [expr {$leakage + $add_leakage}]]
+  set sums($key) [list [expr {[lindex $sums($key) 0] + 1}] {*}[lmap sum [lrange $sums($key) 1 end] value $values {
+    expr {$sum + $value}
+  }]]
 }
 
 array set by_master {}
@@ -340,9 +249,9 @@ foreach entry $tree {
   add by_region $region $values
   add by_region total $values
   if {$dummy} {
-    add by_region "dummy loads (no output load)" $values
+    add by_region "no output load" $values
   }
-  lappend rows [list [$inst getName] $master $step $clock $level $region {*}$values]
+  lappend rows [list [$inst getName] $master $step $clock $level $region {*}[lrange $values 0 2]]
 }
 if {[lindex $by_region(total) 1] + [lindex $by_region(total) 2] <= 0.0} {
   utl::error FLW 347 "the tree's power is zero, so the activity was not applied"
@@ -360,11 +269,18 @@ foreach entry $registers {
 
 # REPORT
 proc row {label sums} {
-  lassign $sums count internal switching leakage
-  return [format "%-32s %6d %9.3f %9.3f %8.4f %9.3f" $label $count $internal $switching $leakage \
+  lassign $sums count internal switching leakage reference
+  set line [format "%-32s %6d %9.3f %9.3f %8.4f %9.3f" $label $count $internal $switching $leakage \
     [expr {$internal + $switching + $leakage}]]
+  if {$::reference_file ne ""} {
+    append line [format " %9.3f" $reference]
+  }
+  return $line
 }
 set header [format "%-32s %6s %9s %9s %8s %9s" "" cells internal switching leakage total]
+if {$reference_file ne ""} {
+  append header [format " %9s" sign-off]
+}
 set lines {}
 lappend lines "Clock-tree power of [file tail $odb], typical corner, parasitics: $parasitics"
 set rates {}
@@ -373,21 +289,14 @@ dict for {clock period} $periods {
 }
 lappend lines "Activity: nets above the clock gates at the clock's rate ([join $rates {, }]); each gated subtree at"
 lappend lines "the rate measured at its gate's output in [file tail $activity_file]. Power in mW."
-lappend lines "" "By region" $header
-foreach key [lsort [array names by_region]] {
-  lappend lines [row $key $by_region($key)]
+if {$reference_file ne ""} {
+  lappend lines "The sign-off column is the total of the same cells in [file tail $reference_file]."
 }
-lappend lines "" "By clock" $header
-foreach key [lsort [array names by_clock]] {
-  lappend lines [row $key $by_clock($key)]
-}
-lappend lines "" "By step" $header
-foreach key [lsort [array names by_step]] {
-  lappend lines [row $key $by_step($key)]
-}
-lappend lines "" "By cell type" $header
-foreach key [lsort [array names by_master]] {
-  lappend lines [row $key $by_master($key)]
+foreach {title table} {"By region" by_region "By clock" by_clock "By step" by_step "By cell type" by_master} {
+  lappend lines "" $title $header
+  foreach key [lsort [array names $table]] {
+    lappend lines [row $key [set ${table}($key)]]
+  }
 }
 lappend lines "" "By level (tree cells from the pad)" $header
 foreach key [lsort -integer [array names by_level]] {
@@ -402,39 +311,15 @@ foreach key {ungated gated total} {
 foreach key [lsort -integer [array names register_depth]] {
   lappend lines [row "registers behind $key cells" $register_depth($key)]
 }
-lappend lines "" "Other clock loads: $macros macro clock pins, [llength $test_taps] test clock mux inputs, [llength $other_loads] others"
+lappend lines "" "Other clock loads: $macro_pins macro clock pins, [llength $test_taps] test clock mux inputs, [llength $other_loads] others"
 foreach load [lrange $other_loads 0 9] {
   lappend lines "  $load"
 }
-
-# Sign-off's figures for the same instances, when its instance table is given
 if {$reference_file ne ""} {
-  set names {}
-  foreach entry $rows {
-    dict set names [string map {\\ {}} [lindex $entry 0]] 1
-  }
-  set reference {0.0 0.0 0.0}
-  set found 0
-  set channel [open $reference_file]
-  gets $channel
-  while {[gets $channel line] >= 0} {
-    set fields [split $line \t]
-    if {[dict exists $names [lindex $fields 0]]} {
-      incr found
-      set reference [lmap sum $reference value [lrange $fields 2 4] {expr {$sum + $value * 1e3}}]
-    }
-  }
-  close $channel
-  if {$found != [dict size $names]} {
-    utl::error FLW 348 "[file tail $reference_file] holds $found of the [dict size $names] tree cells"
-  }
-  lassign $by_region(total) count internal switching leakage
+  lassign $by_region(total) count internal switching leakage theirs
   set ours [expr {$internal + $switching + $leakage}]
-  set theirs [expr [join $reference +]]
-  lappend lines "" "Same $found cells in [file tail $reference_file]" $header
-  lappend lines [row "reference" [list $found {*}$reference]]
-  lappend lines [row "this run" $by_region(total)]
-  lappend lines [format "Difference %.3f mW (%.2f%%)" [expr {$ours - $theirs}] [expr {100.0 * ($ours - $theirs) / $theirs}]]
+  lappend lines "" [format "Tree against sign-off: %.3f against %.3f mW, difference %.3f mW (%.2f%%)" $ours $theirs \
+    [expr {$ours - $theirs}] [expr {100.0 * ($ours - $theirs) / $theirs}]]
 }
 
 set text [join $lines \n]
