@@ -76,7 +76,7 @@ own-xprop:
 # growth of cell area from global placement to the final database by cell class, and the hand-off's timing and
 # IR summaries from the two sign-off runs.
 REPORT_DIR = build/reports
-.PHONY: reports clock-tree-report cell-growth release-reports tree-power
+.PHONY: reports clock-tree-report cell-growth release-reports tree-power recovery-analysis
 reports: clock-tree-report cell-growth release-reports
 
 release-reports:
@@ -109,3 +109,29 @@ tree-power: | $(SRAM_VIEWS)
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef CHECK_ACTIVITY=$(TREE_ACTIVITY) \
 	  CHECK_REFERENCE=$(SIGNOFF_OUT)/power/instances.tsv CHECK_REPORT=$(REPORT_DIR)/tree_power_final.txt \
 	  openroad -exit -no_init -threads 4 scripts/tree_power.tcl
+
+# Tables of the power and area recovery: the clock tree, tie cells and constant gate inputs, then timing at each
+# stage from the tree on with the stage's own parasitics and at sign-off, two sessions at a time, and last the
+# hold correlation of each stage with sign-off. The tree stage's log tells its shift-mode hold buffers apart.
+RECOVERY_DIR = $(REPORT_DIR)/recovery
+RECOVERY = openroad -exit -no_init -threads 4 scripts/recovery_analysis.tcl
+recovery_timing = CHECK_ODB=$(FLOW_DIR)/$(1).odb CHECK_PARTS=timing CHECK_PARASITICS=$(2) \
+  CHECK_TABLE=$(RECOVERY_DIR)/$(3)_endpoints.tsv CHECK_REPORT=$(RECOVERY_DIR)/$(3)_timing.txt \
+  CHECK_TREE_ODB=$(FLOW_DIR)/5_cts.odb CHECK_TREE_LOG=$(ORFS_WORK)/logs/ihp-sg13g2/pipirima/base/5_cts.log \
+  $(RECOVERY) > $(RECOVERY_DIR)/$(3)_timing.log 2>&1
+recovery-analysis: | $(SRAM_VIEWS)
+	mkdir -p $(RECOVERY_DIR)
+	CHECK_ODB=$(FLOW_DIR)/1_synth.odb CHECK_PARTS=constants CHECK_REPORT=$(RECOVERY_DIR)/1_synth.txt $(RECOVERY)
+	CHECK_ODB=$(FLOW_DIR)/2_floorplan.odb CHECK_PARTS="ties constants" CHECK_REPORT=$(RECOVERY_DIR)/2_floorplan.txt \
+	  $(RECOVERY)
+	CHECK_ODB=$(FINAL_ODB) CHECK_REPORT=$(RECOVERY_DIR)/6_final.txt $(RECOVERY)
+	$(call recovery_timing,5_cts,placement,5_cts) & first=$$!; \
+	$(call recovery_timing,5_1_grt,global_route,5_1_grt) & second=$$!; \
+	wait $$first && wait $$second
+	$(call recovery_timing,5_2_route,$(FLOW_DIR)/5_2_route_parasitics/parasitics,5_2_route) & first=$$!; \
+	$(call recovery_timing,5_3_eco,$(FLOW_DIR)/5_3_eco_parasitics/parasitics,5_3_eco) & second=$$!; \
+	wait $$first && wait $$second
+	$(call recovery_timing,6_final,$(SIGNOFF_OUT)/parasitics,signoff)
+	CHECK_PARTS=correlation CHECK_SIGNOFF_TABLE=$(RECOVERY_DIR)/signoff_endpoints.tsv \
+	  CHECK_STAGE_TABLES="$(foreach stage,5_cts 5_1_grt 5_2_route 5_3_eco,$(stage)=$(RECOVERY_DIR)/$(stage)_endpoints.tsv)" \
+	  CHECK_REPORT=$(RECOVERY_DIR)/hold_correlation.txt $(RECOVERY)
