@@ -127,10 +127,10 @@ recovery-analysis: | $(SRAM_VIEWS)
 	CHECK_ODB=$(FINAL_ODB) CHECK_REPORT=$(RECOVERY_DIR)/6_final.txt $(RECOVERY)
 	$(call recovery_timing,5_cts,placement,5_cts) & first=$$!; \
 	$(call recovery_timing,5_1_grt,global_route,5_1_grt) & second=$$!; \
-	wait $$first && wait $$second
+	wait $$first; status=$$?; wait $$second && exit $$status
 	$(call recovery_timing,5_2_route,$(FLOW_DIR)/5_2_route_parasitics/parasitics,5_2_route) & first=$$!; \
 	$(call recovery_timing,5_3_eco,$(FLOW_DIR)/5_3_eco_parasitics/parasitics,5_3_eco) & second=$$!; \
-	wait $$first && wait $$second
+	wait $$first; status=$$?; wait $$second && exit $$status
 	$(call recovery_timing,6_final,$(SIGNOFF_OUT)/parasitics,signoff)
 	CHECK_PARTS=correlation CHECK_SIGNOFF_TABLE=$(RECOVERY_DIR)/signoff_endpoints.tsv \
 	  CHECK_STAGE_TABLES="$(foreach stage,5_cts 5_1_grt 5_2_route 5_3_eco,$(stage)=$(RECOVERY_DIR)/$(stage)_endpoints.tsv)" \
