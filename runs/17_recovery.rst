@@ -166,7 +166,7 @@ Tree cells by step
      - 1
      - 5
 
-The plan's 5,325 instances and 0.210 mm2 are exactly the clock class of ``scripts/cell_growth.tcl``, which holds the builder's tree and dummy loads with the split, far-leaf and macro buffers. "Mostly ``buf_16``" means 4,447 cells and 0.2017 mm2, 96% of the area. The tree stage before repair (``5_cts_tree.odb``, read with ``CHECK_PARTS=tree``) holds as many cells of every step, so setup and hold repair, global route and the ECO put no buffer on a clock net.
+The figures in the plan's section "Release 1.1: power and area recovery" (5,325 instances, 0.210 mm2) are exactly the clock class of ``scripts/cell_growth.tcl``, which holds the builder's tree and dummy loads with the split, far-leaf and macro buffers. "Mostly ``buf_16``" means 4,447 cells and 0.2017 mm2, 96% of the area. The tree stage before repair (``5_cts_tree.odb``, read with ``CHECK_PARTS=tree``) holds as many cells of every step, so setup and hold repair, global route and the ECO put no buffer on a clock net.
 
 The builder balances with buffers of its own, not delay cells (no ``dlygate`` is in the tree). Of its 4,182 buffers, 2,943 are leaves (1,006 above the gates for 5,584 ungated registers, about 5.6 sinks each, and 1,937 behind them), 1,167 drive two or more tree cells, 55 drive exactly one (chains that only add delay) and 17 drive nothing.
 
