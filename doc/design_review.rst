@@ -140,3 +140,43 @@ Second review
      - A packet-start bit travels through the FIFO. After a FIFO reset the deinterleaver abandons its packet and ``link_tx`` discards entries until a packet start.
      - ``test=reset_link``, ``test=reset_dp``
      - passes
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (power and area recovery) was reviewed against the kit's Liberty and release 1.0's flow and run records. Its findings concern the clock tree and the outline, and no requirement changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 7 24 20 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - RR-1
+     - A ``buf_2`` leaf with eight ``sdfrbpq_1`` clock pins (23.5 fF) and up to 46 fF of wire meets 150 ps on the placement estimate, but extraction adds about 16% to the router's load and the leaf then slews about 172 ps at the typical corner.
+     - serious
+     - Leaves are sized for 100 ps at the slow corner on the placement estimate (about 70 ps typical), from ``buf_4``, ``buf_8`` and ``buf_16``. ``buf_2`` is not offered to the tree.
+     - worst clock-pin slew at the tree stage and in the sign-off clocks check of the release 1.1 run
+     - open: tree stage of the release 1.1 runs recorded in ``runs/18_release_1_1.rst``; sign-off not yet run
+   * - RR-2
+     - Weaker leaves lengthen clock-to-Q and delay the clock gates above them, so a gate enable loses about 0.24 ns and release 1.0's worst detailed-route endpoints (-0.215, -0.147, -0.046 ns) would land near -0.45 ns.
+     - serious
+     - The 100 ps leaf rule, the trunk kept at ``buf_16``, and each clock gate tapped on the tree by its registers' arrival. Detailed route before the ECO must be no worse than -0.215 ns.
+     - setup at the tree, global route and detailed route against release 1.0, with the worst clock-gate enables listed
+     - open: tree and global route recorded in ``runs/18_release_1_1.rst``; detailed route not yet run
+   * - RR-3
+     - Release 1.0's 8,444 hold cells are already ``dlygate4sd3_1``, and balancing with delay cells would add fast-corner skew (slow-to-fast delay ratio 2.19 against 1.96 for buffers).
+     - minor
+     - The tree is balanced by taps and buffers only, and the hold-cell area stays in the estimate until a lower skew is measured.
+     - hold cells by endpoint class in ``runs/17_recovery.rst`` and in the release 1.1 record
+     - release 1.0 measured; release 1.1 open
+   * - RR-4
+     - A utilization window of one point is narrower than one 30.24 um outline step (1.25 points near a 2540 um core) and than the spread of hold cells between two builds.
+     - minor
+     - The floorplan check's window is two points either side, on the final database.
+     - floorplan check seen to fail on a database outside the window and to pass on the release 1.1 database
+     - open: outline not yet re-derived

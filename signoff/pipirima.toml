@@ -151,3 +151,14 @@ plusargs = ["+test=bist_fault +sram_fault=stuck1 +fault_macro=u_corr1 +fault_add
 [power]
 workload = "test=$activity"
 mode = "$activity_mode"
+
+# RELEASE 1.1 GOALS
+# Power and area recovery: the clock tree and the fixed cells sized to their loads. The die goal follows once
+# the outline is derived again from the final cell area.
+[[goal]]
+figure = "power_mw"            # workload power at the typical corner, 78.9 mW in release 1.0
+max = 60
+
+[[goal]]
+figure = "cell_area_um2"       # standard cells without fill and decap, 2.262 mm2 in release 1.0
+max = 2080000
