@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # STAGE INPUTS
 # A stage is redone when the hash of its inputs changes, whatever the file dates say.
-SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk $(FLOW_SDC)
+SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth_canonicalize.tcl flow/synth_odb.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.sha flow/floorplan.tcl flow/outline.tcl flow/stage.tcl flow/rc.tcl
 PDN_INPUTS = $(FLOW_DIR)/2_floorplan.sha flow/pdn.tcl flow/outline.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/3_pdn.sha flow/global_place.tcl
