@@ -32,20 +32,47 @@ switch $corner {
 if {$mode ni {func shift bist}} {
   utl::error FLW 322 "mode $mode is not func, shift or bist"
 }
-foreach file [concat $libraries [list $odb $spef $sdc]] {
+# CHECK_SPEF=placement times a database before routing on the flow's placement estimate.
+set inputs [list $odb $sdc]
+if {$spef ne "placement"} {
+  lappend inputs $spef
+}
+foreach file [concat $libraries $inputs] {
   if {![file readable $file]} {
     utl::error FLW 323 "$file is missing"
   }
 }
 
 # One corner a session, and the mode's case analysis stays as its constraints write it.
-foreach library $libraries {
-  read_liberty $library
+# The flow's wire model sets both of its corners, so on the placement estimate both are defined, each with this
+# corner's libraries and wire capacitance, and the late arrival is this corner's.
+if {$spef eq "placement"} {
+  define_corners slow fast
+  foreach library $libraries {
+    read_liberty -corner slow $library
+    read_liberty -corner fast $library
+  }
+} else {
+  foreach library $libraries {
+    read_liberty $library
+  }
 }
 read_db $odb
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+if {$spef eq "placement"} {
+  set report_corner $corner
+  source flow/rc.tcl
+  set corner $report_corner
+  set wire_capacitance [expr {0.170e-3 * [dict get $corner_scale $corner]}]
+  foreach other {slow fast} {
+    set_wire_rc -signal -resistance 1.6e-3 -capacitance $wire_capacitance -corner $other
+    set_wire_rc -clock -resistance 1.6e-3 -capacitance $wire_capacitance -corner $other
+  }
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 
 # CLOCK PATHS
 # Each clock net is followed back through buffers and inverters to the nearest clock gate and on to the
