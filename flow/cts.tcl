@@ -427,6 +427,17 @@ proc remove_idle_clock_buffers {} {
   return $removed
 }
 
+# Every register clock pin that the tree builder found must still be reached from a clock pad.
+proc clock_pins_reached {} {
+  set count 0
+  foreach pad $::clock_pads {
+    set net [[[[ord::get_db_block] findInst $pad] findITerm p2c] getNet]
+    incr count [llength [clock_sinks $net]]
+  }
+  return $count
+}
+set clock_pins_before [clock_pins_reached]
+
 set core_root [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 for {set pass 1} {$pass <= 2} {incr pass} {
   report_worst_slack -max -digits 3
@@ -435,8 +446,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   utl::info FLW 210 [format "tap pass %d: %d of %d clk_core gates moved toward the ungated median %.3f ns" \
     $pass $moved $gates $target]
 }
+
 utl::info FLW 211 "[remove_idle_clock_buffers] clock buffers without loads removed"
 estimate_parasitics -placement
+if {[clock_pins_reached] != $clock_pins_before} {
+  utl::error FLW 213 "clock pins reached from the pads: [clock_pins_reached] after the taps, $clock_pins_before before"
+}
 
 # MACRO CLOCK FEED
 # Each macro gets its own buffer at its clock pin, fed two tree levels above its earliest capture register,
@@ -599,10 +614,12 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
-# SRAM inputs need up to 1.4 ns of hold at the slow corner. The margin covers part of what the routed wires
-# take from the placement estimate. The hold buffers and their legalization cost some setup, which a short
-# second pass takes back.
-repair_timing -hold -hold_margin 0.15 -verbose
+# SRAM inputs need up to 1.4 ns of hold at the slow corner. The margin is the global-route stage's 0.09 ns plus
+# 0.02 ns, by which this stage read more optimistic than global route against sign-off at 99% of release 1.0's
+# endpoints (0.067 against 0.049 ns, runs/17_recovery.rst). The few endpoints beyond that are left to global
+# route. The hold buffers and their legalization cost some setup, which a short second pass takes back.
+set hold_margin 0.11
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_buffering
@@ -614,7 +631,7 @@ detailed_placement
 # analysis.
 read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect

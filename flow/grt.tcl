@@ -31,10 +31,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
+# The hold margin covers the most that this stage read optimistic against sign-off on release 1.0's endpoints
+# (0.083 ns, runs/17_recovery.rst). Detailed route agreed with sign-off within 3 ps, and the ECO keeps 0.03 ns.
 read_mode $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+set hold_margin 0.09
+repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -42,7 +45,7 @@ global_route -end_incremental -congestion_report_file $congestion
 # Scan shift hold, with the shift constraints and their case analysis
 read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
