@@ -144,6 +144,7 @@ foreach clock_name $expected_clocks {
 
 set rows {}
 set gate_rows {}
+set worst_slew {0.0 none}
 proc add_row {clock group values} {
   if {[llength $values] == 0} {
     lappend ::rows [list $clock $group 0 - - - -]
@@ -195,6 +196,10 @@ foreach clock_name $expected_clocks {
       continue
     }
     lappend all $arrival
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $::worst_slew 0]} {
+      set ::worst_slew [list $slew [get_full_name $pin]]
+    }
     set behind_mux [expr {$mode eq "shift" && [string match *clock_mux* $root]}]
     if {$behind_mux} {
       lappend by_mux($root) $arrival
@@ -289,6 +294,9 @@ foreach row $rows {
     lappend lines [format "%-9s %-40s %6d %7.3f %7.3f %7.3f %7.3f" $clock $group $count $low $middle $high $skew]
   }
 }
+lappend lines ""
+lappend lines [format "Worst slew at a register clock pin: %.1f ps (%s)" [expr {1000.0 * [lindex $worst_slew 0]}] \
+  [lindex $worst_slew 1]]
 lappend lines ""
 lappend lines "Clock gates with the largest skew among their registers (count, min, median, max, skew):"
 lappend lines {*}$gate_rows
