@@ -541,6 +541,19 @@ foreach entry $macro_buffers {
 }
 estimate_parasitics -placement
 
+# CLOCK SLEW AFTER THE TAPS
+# The taps and the macro feed change the loads that the sizes were chosen for, so every tree buffer whose
+# slowest load now slews over the leaf target takes the next size that meets it.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[is_tree_buffer $inst] && [worst_load_slew [[$inst findITerm X] getNet]] > $leaf_slew_target} {
+    size_buffer $inst $leaf_slew_target
+    incr upsized
+  }
+}
+utl::info FLW 214 "$upsized clock buffers sized again for their loads after the taps"
+estimate_parasitics -placement
+
 # TEST CLOCK TAPS
 # In shift the link and SPI trees hang behind their clock muxes, and the builder feeds each mux from a leaf of
 # the clk_core tree, so those flops were clocked 1.0 to 1.5 ns after the core registers. Each mux's clk_core
