@@ -1,0 +1,108 @@
+Release 1.1: power and area recovery
+=====================================
+
+Release 1.1 keeps release 1.0's function, constraints, pads, macros and targets, and changes how the clock tree, the tie cells, the constant gate inputs and the hold margins are chosen. The analysis that each change rests on is in ``17_recovery.rst``, the synthesis change in ``17_synthesis_constants.rst`` and the tie stage in ``17_ties.rst``. This record holds the tree trials, the runs that judge the changes at the tree and at global route on release 1.0's outline, and what is still open.
+
+Clock tree trials
+-----------------
+
+Each trial rebuilds the tree from release 1.0's scan-stitched placement (run R's ``4_scan.odb``) with ``flow/cts.tcl`` cut before the timing repair, and is measured on the placement estimate by ``scripts/clock_tree_report.tcl`` (``CHECK_SPEF=placement``) and by ``scripts/tree_power.tcl`` with release 1.0's workload activity. Skew is over every ``clk_core`` register at the slow corner with the functional constraints and derates. The first row is release 1.0's own tree stage (``5_cts_tree.odb``) measured the same way.
+
+.. list-table:: Tree trials on release 1.0's placement, slow corner, placement estimate
+   :header-rows: 1
+
+   * - trial
+     - change
+     - tree power (mW, typical)
+     - ``clk_core`` median / max (ns)
+     - skew slow / fast (ns)
+     - ungated skew (ns)
+   * - release 1.0
+     - builder's defaults, all ``buf_16``, dummy loads
+     - 44.66
+     - 3.357 / 4.211
+     - 1.243 / 0.704
+     - 0.597
+   * - t1
+     - ``buf_4``, ``buf_8``, ``buf_16`` offered, every buffer sized for 100 ps
+     - 20.44
+     - 5.171 / 6.630
+     - 2.611 / 1.032
+     - 0.939
+   * - t2
+     - only the leaves sized for 100 ps, trunk at ``buf_16``
+     - 27.55
+     - 3.394 / 4.400
+     - 1.425 / 0.701
+     - 0.561
+   * - t5
+     - t2, leaf drivers sized for 60 ps, clock gates tapped toward the ungated median
+     - 23.08
+     - 3.285 / 4.019
+     - 1.159 / 0.522
+     - 0.785
+   * - t6
+     - t5 without the builder's dummy loads
+     - 19.95
+     - 3.272 / 4.023
+     - 1.173 / 0.523
+     - 0.776
+   * - t8
+     - t6, leaves and branch registers tapped as well
+     - 20.04
+     - 3.353 / 4.659
+     - 1.759 / 0.663
+     - 0.655
+   * - t9
+     - t8 with leaves sized for 80 ps
+     - 21.15
+     - 3.339 / 3.869
+     - 1.070 / 0.467
+     - 0.761
+   * - t10
+     - t6 with leaf drivers sized for 45 ps
+     - 21.35
+     - 3.218 / 3.938
+     - 1.088 / 0.497
+     - 0.628
+   * - t12
+     - t6, every tree buffer sized again after the taps
+     - 20.91
+     - 3.238 / 3.718
+     - 0.984 / 0.509
+     - 0.533
+
+What the trials showed:
+
+- The builder, left to itself, characterizes only ``buf_16`` and uses it everywhere. Offered three sizes with ``buf_4`` leaves, it still builds the trunk from ``buf_16``. Sizing the trunk by slew alone (t1) put ``buf_4`` on 200 um trunk segments and raised the median arrival from 3.36 to 5.17 ns, which the 5% derate and the hold repair would pay for. The trunk therefore keeps ``buf_16``, and only the leaves and their drivers are sized.
+- The leaves and their drivers hold most of the power: levels 15 and 16 of release 1.0's 17-level tree drew 31.7 of 44.9 mW (``17_recovery.rst``). Sized leaves alone take the tree from 44.7 to 27.6 mW (t2), their drivers bring it to 23.1 mW (t5), and leaving out the dummy loads to 20.0 mW (t6).
+- Tapping each clock gate on the ungated tree by its registers' median arrival replaced the builder's balancing. It moved 155 of 191 gates in the first pass and 74 in the second, and emptied 71 buffers of the builder's gate tree, which are removed.
+- Moving leaf buffers as well (t7, t8) did not converge. The first version let two early leaves feed each other, so t7 lost 3,616 of the 13,832 ``clk_core`` register clock pins from the tree. The stage now stops (FLW-0213) if the clock pins reached from the pads change across the taps. With that fixed, t8 still spread wider than t6, so leaf moves were dropped.
+- t6 had a register clock pin at 285 ps, where a leaf driver at 500 um from one of its leaves had been sized before the taps changed its loads. Every tree buffer is now sized again after the taps and the macro feed (t12, 300 buffers), and the worst register clock-pin slew is 103.0 ps at the slow corner on the placement estimate, against the 100 ps aim and the specification's 150 ps at the typical corner.
+
+t12 is the tree of release 1.1. At the tree stage it draws 20.9 mW against release 1.0's 44.7 mW on the same placement, its median arrival is 0.12 ns earlier, and its ``clk_core`` skew is 0.984 ns at the slow corner and 0.509 ns at the fast one, against 1.243 and 0.704 ns. The plan's 0.6 ns at the slow corner is not reached. What is left is inside the large gated subtrees of the solver lanes (``u_gate_1`` of lane 1 spreads 0.5 ns on its own) and between leaves of different load.
+
+Hold margins
+------------
+
+The margins of the tree and global-route stages come from release 1.0's correlation of each stage against sign-off at the fast corner (``run_s/recovery_hold_correlation.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - optimism against sign-off, 99% of endpoints / most (ns)
+     - margin, release 1.0
+     - margin, release 1.1
+   * - tree
+     - 0.067 / 0.193
+     - 0.15
+     - 0.11 (global route's margin plus the 0.02 ns that the tree reads beyond global route at 99%)
+   * - global route
+     - 0.049 / 0.083
+     - 0.10
+     - 0.09 (covers the most)
+   * - detailed route and ECO
+     - 0.000 / 0.003
+     - 0.03 (ECO)
+     - 0.03 (ECO)
