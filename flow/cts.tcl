@@ -1,9 +1,15 @@
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 load_stage 4_scan.odb
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# TIE CELLS
+# Ties keep their places through this stage's legalization. Left free, they were pushed up to 100 um from
+# their pins where the tree and hold buffers fill the macro bands.
+set_tie_status LOCKED
 
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, balanced only coarsely against the registers, and the
@@ -342,8 +348,16 @@ read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
+
+# TIE PINS
+# Legalization still moves the tied pins, by up to 65 um from a held tie, so pins beyond the settled reach are
+# grouped again and only their new ties are legalized.
+share_ties [expr {$tie_group_reach / 2}]
+detailed_placement
+set_tie_status PLACED
 check_placement -verbose
 global_connect
+set tie_summary [check_ties]
 save_stage 5_cts.odb
 
 # REPORTS
@@ -386,3 +400,6 @@ foreach inst [macro_insts] {
 report_checks -path_delay max -corner slow -from $read_pins -group_path_count 9 -format end -digits 3 >> $reports
 report_checks -path_delay max -corner slow -from $read_pins -format full_clock_expanded -digits 3 >> $reports
 report_design_area >> $reports
+set out [open $reports a]
+puts $out $tie_summary
+close $out

@@ -1,9 +1,14 @@
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 load_stage 5_1_tap.odb
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Ties keep their places through the repairs' legalization, and tied pins that it moves beyond the settled
+# reach are grouped again after the last repair, as at the tree stage.
+set_tie_status LOCKED
 
 source [file join [file dirname [info script]] layers.tcl]
 set_signal_layers
@@ -45,6 +50,8 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
+share_ties [expr {$tie_group_reach / 2}]
+detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 read_mode $::env(FLOW_SDC)
 
@@ -53,8 +60,10 @@ read_mode $::env(FLOW_SDC)
 # The repair legalizes its diodes and reroutes their nets itself.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $::env(FLOW_DIR)/5_1_grt_antenna.rpt
+set_tie_status PLACED
 check_placement -verbose
 global_connect
+set tie_summary [check_ties]
 save_stage 5_1_grt.odb
 
 # REPORTS
@@ -80,3 +89,6 @@ foreach inst [macro_insts] {
 }
 report_checks -path_delay max -corner slow -from $read_pins -group_path_count 9 -format end -digits 3 >> $reports
 report_design_area >> $reports
+set out [open $reports a]
+puts $out $tie_summary
+close $out
