@@ -236,11 +236,12 @@ proc share_ties {reach} {
         }
       }
       if {$keeper eq "NULL"} {
-        set name tie_shared_[incr created]
-        while {[$block findInst $name] ne "NULL"} {
-          set name tie_shared_[incr created]
+        set suffix 1
+        while {[$block findInst tie_shared_$suffix] ne "NULL"} {
+          incr suffix
         }
-        set keeper [odb::dbInst_create $block $master $name]
+        set keeper [odb::dbInst_create $block $master tie_shared_$suffix]
+        incr created
         set driven($keeper) 0
       }
       set kept($keeper) 1
