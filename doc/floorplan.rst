@@ -403,11 +403,15 @@ The repair sized 110 cells up and swapped pins on 56, and took 40 s. Hold is lef
 Clock tree
 ----------
 
-The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the registers' tree and lets the builder balance gated against ungated sinks, and splits any clock net of more than 8 loads. A register or clock gate more than 150 um from its leaf buffer gets a buffer of its own beside it, fed from the leaf buffer's input, because the builder sometimes gives one leaf registers that lie hundreds of microns apart (run A read 268 ps of clock slew at the typical corner at pins 286 to 800 um from their buffer, against 150 ps). Each macro's clock is taken two levels above its earliest capture register, so that read data leaves the macro early.
+The tree stage builds ``clk_core`` from the pad with ``buf_4``, ``buf_8`` and ``buf_16``, and splits any clock net of more than 8 loads. A register or clock gate more than 150 um from its leaf buffer gets a buffer of its own beside it, fed from the leaf buffer's input, because the builder sometimes gives one leaf registers that lie hundreds of microns apart (run A read 268 ps of clock slew at the typical corner at pins 286 to 800 um from their buffer, against 150 ps).
 
-In test mode each clock mux takes ``clk_core`` from the tree. The tree stage places the link mux's input on placement parasitics, so that the link registers meet the median of the ungated core registers. The SPI mux's input is chosen again at global route, on the router's parasitics, because the choice made at the tree stage did not hold (run A's SPI registers arrived at 1.6 ns against a core median of 2.9 ns). It goes to the core tree net that puts the middle of the SPI registers' span, from the rising-edge registers to the falling-edge ``miso`` register, on the median of the core registers, so that both ends stay within the 1.2 ns port skew.
+The buffers are then sized to their loads. A leaf takes the smallest cell whose slowest clock pin slews at most 100 ps at the slow corner on the placement estimate, which is about 70 ps at the typical corner and leaves room for the load that extraction adds. The buffers that drive leaves are held to 60 ps, and the trunk above them keeps ``buf_16``, because a trunk sized by slew alone came out as ``buf_4`` and delayed every register by 1.8 ns. The builder's dummy loads are left out.
 
-.. list-table:: Clock arrival at the slow corner, run G's final database on sign-off's extraction (``make clock-tree-report``, ``runs/15_fifth_full_pass.rst``)
+The clock gates are balanced by where they tap the tree. Each ``clk_core`` gate whose registers' median arrival misses the ungated registers' median by more than 80 ps moves to the ungated tree net, with room under the fanout limit, that brings it closest, with 0.4 ps of miss counted for each micron of distance to the net's driver. Two passes are made, buffers left without loads are removed, and every tree buffer whose load then slews over 100 ps is sized again. The stage stops if the register clock pins reached from the clock pads are not the same before and after. Each macro's clock is taken two levels above its earliest capture register, so that read data leaves the macro early.
+
+In test mode each clock mux takes ``clk_core`` from the tree. The tree stage places the link mux's input on placement parasitics, so that the link registers meet the median of the ungated core registers. Release 1.0 took that median over the clock pins of the gate tree's leaf nets, which hold the clock gates and no register, so it aimed at the gates' arrival rather than the registers'. The tree stage now takes the median over the ungated registers. The SPI mux's input is chosen again at global route, on the router's parasitics, because the choice made at the tree stage did not hold (run A's SPI registers arrived at 1.6 ns against a core median of 2.9 ns). It goes to the core tree net that puts the middle of the SPI registers' span, from the rising-edge registers to the falling-edge ``miso`` register, on the median of the core registers, so that both ends stay within the 1.2 ns port skew.
+
+.. list-table:: Clock arrival at the slow corner, release 1.0 (run G's final database on sign-off's extraction, ``make clock-tree-report``, ``runs/15_fifth_full_pass.rst``)
    :header-rows: 1
 
    * - group
