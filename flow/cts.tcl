@@ -656,8 +656,7 @@ detailed_placement
 # TIE PINS
 # Legalization still moves the tied pins, by up to 65 um from a held tie, so pins beyond the settled reach are
 # grouped again and only their new ties are legalized.
-share_ties [expr {$tie_group_reach / 2}]
-detailed_placement
+settle_ties [expr {$tie_group_reach / 2}] 3
 set_tie_status PLACED
 check_placement -verbose
 global_connect

@@ -53,8 +53,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-share_ties [expr {$tie_group_reach / 2}]
-detailed_placement
+settle_ties [expr {$tie_group_reach / 2}] 3
 global_route -end_incremental -congestion_report_file $congestion
 read_mode $::env(FLOW_SDC)
 

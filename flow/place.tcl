@@ -32,8 +32,7 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering
 
 # The first legalization moves some ties up to 25 um where the macro bands are full. Pins left beyond the
 # settled reach are grouped again at half the group reach before the last legalization.
-share_ties [expr {$tie_group_reach / 2}]
-detailed_placement
+settle_ties [expr {$tie_group_reach / 2}] 3
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -295,6 +295,39 @@ proc share_ties {reach} {
   }
 }
 
+# Largest distance from a tie to one of its pins, in um
+proc tie_farthest {} {
+  set block [ord::get_db_block]
+  set farthest 0
+  foreach {cell port} [tie_cells] {
+    set master [[ord::get_db] findMaster $cell]
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $master} {
+        continue
+      }
+      set tie_point [pin_point [$inst findITerm $port]]
+      foreach load [tie_loads $inst $port] {
+        set farthest [expr {max($farthest, [pin_distance $tie_point [pin_point $load]])}]
+      }
+    }
+  }
+  return [expr {double($farthest) / [$block getDbUnitsPerMicron]}]
+}
+
+# Groups the pins that legalization left beyond the settled reach and legalizes their new ties, again while
+# pins remain beyond it. In a full macro band one legalization pushed a new tie to 62.3 um from its pin.
+proc settle_ties {reach rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    share_ties $reach
+    detailed_placement
+    set farthest [tie_farthest]
+    utl::info FLW 404 [format "tie round %d: largest distance %.1f um" $round $farthest]
+    if {$farthest <= $::tie_settled_reach} {
+      return
+    }
+  }
+}
+
 proc set_tie_status {status} {
   foreach {cell port} [tie_cells] {
     set master [[ord::get_db] findMaster $cell]
