@@ -106,3 +106,52 @@ The margins of the tree and global-route stages come from release 1.0's correlat
      - 0.000 / 0.003
      - 0.03 (ECO)
      - 0.03 (ECO)
+
+Run H: the release 1.1 tree on release 1.0's placement
+------------------------------------------------------
+
+Run H rebuilds the tree stage and global route from release 1.0's scan-stitched placement (run R's stages 1 to 4, reused unchanged) with the tree of t12 and the new hold margins, and nothing else of release 1.1. It isolates what the tree does to timing (RR-2). It ran ``make grt FLOW_THREADS=6`` from ``81d1830``. Figures at the tree stage are from the stage's own report (``5_cts_timing.rpt``), from ``scripts/clock_tree_report.tcl`` on the placement estimate and from ``scripts/tree_power.tcl`` with release 1.0's workload activity, on ``5_cts.odb`` after the stage's repair.
+
+.. list-table:: Tree stage, release 1.0 (run R) against run H, same placement
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run H
+   * - setup, func, slow (WNS / TNS, ns)
+     - -1.571 / -6.873
+     - +0.086 / 0
+   * - setup, shift, slow (ns)
+     - +0.440
+     - -0.451 (``spi_miso``, see below)
+   * - hold, func / shift, fast (ns)
+     - +0.145 / +0.017
+     - +0.093 / +0.110
+   * - tree power, typical (mW)
+     - 44.68
+     - 20.98
+   * - ``clk_core`` median / max arrival, slow (ns)
+     - 3.357 / 4.211
+     - 3.237 / 3.752
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 1.243 / 0.704
+     - 1.018 / 0.581
+   * - ungated skew, slow (ns)
+     - 0.597
+     - 0.541
+   * - worst register clock-pin slew, slow (ps)
+     - 112.2
+     - 109.8
+   * - tree cells (area, um2)
+     - 5,325 (210,409)
+     - 4,302 (82,417)
+   * - hold cells (area, um2)
+     - 8,403 (137,223)
+     - 5,597 (91,408)
+   * - standard-cell area (mm2)
+     - 2.214
+     - 2.040
+
+Release 1.0's worst setup path at the tree stage ran into solver lane 1's ``cache_re_0`` and ``cache_im_0``, which the builder clocked early behind their gates. With the gates tapped by arrival the stage meets setup before global route.
+
+In scan shift the ``spi_miso`` port misses by 0.451 ns at the tree stage. It is launched on the falling edge by the SPI tree and must reach the pad within half of the 40 ns shift period less the 10 ns output delay. The tree stage now places the SPI mux's ``clk_core`` input by the ungated registers' median (3.26 ns) instead of the gates' clock pins (2.24 ns in release 1.0), so the SPI registers arrive about 0.9 ns later than in release 1.0. The global-route stage chooses that input again on the router's parasitics.
