@@ -572,6 +572,28 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 2.262
      - 52.2%
      - 96,051
+   * - release 1.1 tree trials t1 to t12
+     - ``5b4d2c3`` with ``flow/cts.tcl`` as each trial states, run R's ``4_scan.odb``
+     - clock tree, before repair (``18_release_1_1.rst``)
+     - not read
+     -
+     -
+     -
+     - not run
+     - not read
+     -
+     -
+   * - run H, release 1.1 tree on release 1.0's placement
+     - ``81d1830``, run R's stages through scan reused
+     - clock tree, repair
+     - +0.086
+     - 0
+     - +0.093 (func), +0.110 (shift)
+     - not routed
+     - not run
+     - 2.040
+     - 49.0%
+     - 96,051
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -594,6 +616,9 @@ Records
 - The fourth full pass, run E, with the ECO trials F and the scan stitcher's synchronizer order (``14_fourth_full_pass.rst``).
 - The fifth full pass, run G, with the ECO's setup margin, and two release runs stopped for memory (``15_fifth_full_pass.rst``).
 - Release 1.0: run R, stopped before its sign-off, with the scan-enable item's failure on a bad database and the tie cells by pin; run S, the release run on run R's build, with its verdict, surviving mutants, own checks and the release commit (``16_release.rst``).
+- Release 1.0's recovery analysis: clock-tree power by step and level, hold cells by endpoint class, the stage-to-sign-off hold correlation, tie cells and constant gate inputs (``17_recovery.rst``).
+- Constant gate inputs removed in synthesis (``17_synthesis_constants.rst``) and tie cells shared (``17_ties.rst``).
+- Release 1.1: the tree trials, run H (the new tree on release 1.0's placement) and run I (every release 1.1 change on release 1.0's outline) (``18_release_1_1.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
