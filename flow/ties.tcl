@@ -315,7 +315,8 @@ proc tie_farthest {} {
 }
 
 # Groups the pins that legalization left beyond the settled reach and legalizes their new ties, again while
-# pins remain beyond it. In a full macro band one legalization pushed a new tie to 62.3 um from its pin.
+# pins remain beyond it. Where a full macro band sends a tie back to the same far site every round, the tie
+# trades places with the nearest movable cell of its width to its pins.
 proc settle_ties {reach rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     share_ties $reach
@@ -326,6 +327,78 @@ proc settle_ties {reach rounds} {
       return
     }
   }
+  swap_far_ties
+}
+
+proc swap_far_ties {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set settled [expr {round($::tie_settled_reach * $dbu)}]
+  set search [expr {round($::tie_group_reach * $dbu)}]
+  set swapped 0
+  foreach {cell port} [tie_cells] {
+    set master [[ord::get_db] findMaster $cell]
+    foreach tie [$block getInsts] {
+      if {[$tie getMaster] ne $master} {
+        continue
+      }
+      set pins [tie_loads $tie $port]
+      set tie_point [pin_point [$tie findITerm $port]]
+      set far 0
+      foreach pin $pins {
+        set far [expr {max($far, [pin_distance $tie_point [pin_point $pin]])}]
+      }
+      if {$far <= $settled} {
+        continue
+      }
+
+      # Nearest movable cell of the same width, not a tie and not on a clock net, that leaves every pin within
+      # the settled reach
+      set sites [lmap pin $pins {tie_site $pin}]
+      lassign [group_centre $sites [lmap pin $pins {pin_point $pin}]] centre
+      set best {}
+      foreach inst [$block getInsts] {
+        set other [$inst getMaster]
+        if {[$other getWidth] != [$master getWidth] || [$inst getPlacementStatus] ne "PLACED"
+            || [regexp {^sg13g2_tie} [$other getName]] || ![$other isCore]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [pin_distance $centre [list $x $y]]
+        if {$distance > $search || ($best ne "" && $distance >= [lindex $best 0])} {
+          continue
+        }
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clocked 1
+          }
+        }
+        set reach 0
+        foreach pin $pins {
+          set reach [expr {max($reach, [pin_distance [list $x $y] [pin_point $pin]])}]
+        }
+        if {!$clocked && $reach <= $settled} {
+          set best [list $distance $inst]
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set other [lindex $best 1]
+      lassign [$tie getLocation] tie_x tie_y
+      set tie_orient [$tie getOrient]
+      lassign [$other getLocation] x y
+      set orient [$other getOrient]
+      $tie setLocation $x $y
+      $tie setOrient $orient
+      $other setLocation $tie_x $tie_y
+      $other setOrient $tie_orient
+      incr swapped
+    }
+  }
+  utl::info FLW 405 [format "%d ties traded places with a cell of their width, largest distance now %.1f um" \
+    $swapped [tie_farthest]]
 }
 
 proc set_tie_status {status} {
