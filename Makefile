@@ -73,11 +73,11 @@ own-xprop:
 
 # REPORTS
 # Clock insertion delay and skew per mode and corner, one corner a session, on sign-off's extraction, the
-# growth of cell area from global placement to the final database by cell class, and the hand-off's timing and
-# IR summaries from the two sign-off runs.
+# growth of cell area from global placement to the final database by cell class, the hand-off's timing and
+# IR summaries from the two sign-off runs, and the clock tree's power by step and level.
 REPORT_DIR = build/reports
 .PHONY: reports clock-tree-report cell-growth release-reports tree-power recovery-analysis
-reports: clock-tree-report cell-growth release-reports
+reports: clock-tree-report cell-growth release-reports tree-power
 
 release-reports:
 	python3 scripts/release_reports.py $(SIGNOFF_OUT) $(SIGNOFF_OUT)-bist --out $(REPORT_DIR)
