@@ -359,7 +359,7 @@ Placement runs in two stages, so that CI can stop after the first. ``flow/global
 - Global placement runs timing-driven at a target density of 0.62. On IHP it first stopped with RSZ-0169, because the macro's Liberty gives ``A_DOUT`` a capacitance limit of 6.4e-14 in picofarads. The flow reads run-time copies of the three corners with the intended 0.064 pF, which is the top of the delay tables' load index.
 - The resizer leaves nets under case analysis alone, and the functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the flow releases both pins in its own sessions. Without this, ``scan_en`` reached its 13,964 flops unbuffered (a 428 ns slew).
 - With ``test_mode`` released, the clock muxes pass ``clk_core`` to the SPI flops, whose paths then fail by 37 ns, and the placer's timing weights go to a few SPI nets. Holding ``test_mode`` during global placement, so that the weights fell on the solver, left the solver about 4 ns worse after global placement and 1.5 ns worse after the setup repair, so the release stays there.
-- ``repair_design`` follows, then the tie cells are shared and the design is legalized. The floorplan gives every tied pin a tie of its own, so that global placement puts one beside each pin. ``share_ties`` (``flow/ties.tcl``) then groups the pins of each level by position, at most 8 to a tie (the kit's fanout limit) and within 40 um of the group's centre. A pin of a macro is grouped from the edge of the macro's halo, where its tie can stand. One tie is placed at each group's centre and the others are removed. Legalization moves a few ties by up to 25 um in the full macro bands, so after the setup repair the pins more than 50 um from their tie are grouped again at 20 um before the last legalization.
+- ``repair_design`` follows, then the tie cells are shared and the design is legalized. The floorplan gives every tied pin a tie of its own, so that global placement puts one beside each pin. ``share_ties`` (``flow/ties.tcl``) then groups the pins of each level by position, at most 8 to a tie (the kit's fanout limit) and within 40 um of the group's centre. A pin of a macro is grouped from the edge of the macro's halo, where its tie can stand. One tie is placed at each group's centre and the others are removed. Legalization moves a few ties by up to 25 um in the full macro bands, so after the setup repair the pins more than 50 um from their tie are grouped again at 20 um and legalized, in up to three rounds. A tie that the legalizer still leaves beyond 50 um trades places with the nearest movable cell of its width (``buf_1``, ``inv_2``, ``nand2_1`` or ``nor2_1``) that brings all of its pins within 50 um. The tree and global-route stages end in the same way.
 - Every tied pin must lie within 60 um (Manhattan, tie output to pin) of a tie that drives at most 8 pins. ``check_ties`` stops the placement, scan, tree and global-route stages otherwise, and the stage's report gives the tie count, the largest fanout and the largest distance. The scan stage shares the lock-up latches' ties in the same way, and the tree and global-route stages hold every tie in place (``LOCKED``) through their legalization.
 - Setup is then repaired in the functional mode as written (``repair_timing -setup`` on every failing endpoint, with a 0.2 ns margin), followed by detailed placement again and ``optimize_mirroring``. The repair's own rebuffering is left out, because it built chains of 14 to 26 minimum buffers that lost up to 0.5 ns in legalization.
 - Until the chains are stitched, every scan flop takes ``scan_en`` as its enable and its own output as its scan input, so that no input floats.
