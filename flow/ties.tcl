@@ -390,10 +390,11 @@ proc swap_far_ties {} {
       set tie_orient [$tie getOrient]
       lassign [$other getLocation] x y
       set orient [$other getOrient]
-      $tie setLocation $x $y
+      # setOrient keeps the origin and moves the box, so the orientation is set first.
       $tie setOrient $orient
-      $other setLocation $tie_x $tie_y
+      $tie setLocation $x $y
       $other setOrient $tie_orient
+      $other setLocation $tie_x $tie_y
       incr swapped
     }
   }
