@@ -155,3 +155,49 @@ Run H rebuilds the tree stage and global route from release 1.0's scan-stitched 
 Release 1.0's worst setup path at the tree stage ran into solver lane 1's ``cache_re_0`` and ``cache_im_0``, which the builder clocked early behind their gates. With the gates tapped by arrival the stage meets setup before global route.
 
 In scan shift the ``spi_miso`` port misses by 0.451 ns at the tree stage. It is launched on the falling edge by the SPI tree and must reach the pad within half of the 40 ns shift period less the 10 ns output delay. The tree stage now places the SPI mux's ``clk_core`` input by the ungated registers' median (3.26 ns) instead of the gates' clock pins (2.24 ns in release 1.0), so the SPI registers arrive about 0.9 ns later than in release 1.0. The global-route stage chooses that input again on the router's parasitics.
+
+Run H's global route took 1 h 10 min from the tap session to the saved database (06:27 to 07:38 at six threads), with no overflow on any layer. The SPI tap session put the SPI mux's input on ``clknet_2_1_2_clk_core_p2c`` (1.567 ns), which brings the SPI registers to 2.301 to 3.681 ns around the core median of 2.997 ns, and shift setup is met there. Figures below are from the stage report (``5_1_grt_timing.rpt``) and from ``scripts/recovery_analysis.tcl`` on the global-route estimate (``run_h/recovery_5_1_grt_timing.txt``; release 1.0's in ``run_s/recovery_5_1_grt_timing.txt``).
+
+.. list-table:: Global route, release 1.0 (run R) against run H, same placement
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run H
+   * - setup, func, slow (WNS / TNS, ns)
+     - -0.292 / -5.022
+     - -0.149 / -1.018
+   * - setup, shift, slow (ns)
+     - not kept
+     - +0.520
+   * - hold, func, fast (ns)
+     - +0.101
+     - +0.083
+   * - worst clock-gate enable (ns)
+     - +0.065 (``g_queue[2]``)
+     - +0.084 (``g_lane[1].g_entry[18]``)
+   * - worst register clock-pin slew, slow (ps)
+     - 138.0
+     - 129.1
+   * - hold cells (area, um2)
+     - 8,444 (137,871)
+     - 5,871 (95,875)
+   * - overflow
+     - 0
+     - 0
+   * - standard-cell area (mm2)
+     - 2.261
+     - 2.088
+
+::
+
+   Worst five setup endpoints (slack ns):
+      -0.149  u_core/u_solver/sigma_scaled[3]$_DFFE_PP_/D
+      -0.130  u_core/u_solver/out_data[3]$_DFFE_PP_/D
+      -0.122  u_core/u_solver/sigma_scaled[12]$_DFFE_PP_/D
+      -0.096  u_core/u_solver/store_word[35]$_DFF_P_/D
+      -0.090  u_core/u_solver/store_word[44]$_DFF_P_/D
+
+Setup at global route is better than release 1.0's -0.292 ns, so the tree passes the plan's bar for detailed routing. The clock-gate enables are all positive and their worst is 19 ps better than release 1.0's. In release 1.0 the same enables lost 0.2 to 0.4 ns from global to detailed route (``17_recovery.rst``), so RR-2 stays open until run H or run I is routed. Of the 2,573 fewer hold cells, the SRAM inputs keep 4,048 against 4,002, and those across the gated and ungated trees (the scan data and register classes) fall from 3,819 to 1,607, as the lower skew between the trees predicts.
+
+Not done in run H: detailed route, the ECO and sign-off. Its database stays in the build cache of the working machine for a later detailed route.
