@@ -201,3 +201,77 @@ Run H's global route took 1 h 10 min from the tap session to the saved database 
 Setup at global route is better than release 1.0's -0.292 ns, so the tree passes the plan's bar for detailed routing. The clock-gate enables are all positive and their worst is 19 ps better than release 1.0's. In release 1.0 the same enables lost 0.2 to 0.4 ns from global to detailed route (``17_recovery.rst``), so RR-2 stays open until run H or run I is routed. Of the 2,573 fewer hold cells, the SRAM inputs keep 4,048 against 4,002, and those across the gated and ungated trees (the scan data and register classes) fall from 3,819 to 1,607, as the lower skew between the trees predicts.
 
 Not done in run H: detailed route, the ECO and sign-off. Its database stays in the build cache of the working machine for a later detailed route.
+
+Run I: every release 1.1 change on release 1.0's outline
+--------------------------------------------------------
+
+Run I builds the release 1.1 flow from an empty build folder (``make grt FLOW_THREADS=6``), on release 1.0's outline, so that the outline can be derived again from its cell area. It needed three attempts at the tree stage:
+
+- At ``6c4127f`` the tie check stopped the tree stage: one legalization had left ``u_ring2``'s ``A_BIST_BM[35]`` 62.3 um from its new tie (FLW-0403). The ties were then settled in up to three rounds of grouping and legalization (``f4c1e7c`` and its parent).
+- The three rounds sent that tie back to the same site each time, so a tie still beyond 50 um now trades places with the nearest movable cell of its width. The first trade set the location before the orientation, and ``setOrient`` moves the box about the origin, so both cells landed one row off and overlapped their neighbours (DPL-0033).
+- With the orientation set first, the tree stage of ``f4fd313`` passed: one tie traded places with a ``buf_1``, and the largest tie distance is 49.1 um.
+
+Synthesis, the floorplan, the grid and global placement were built once, at ``30a6be3``, and their inputs did not change afterwards. ``make early`` and ``make floorplan-check`` passed on that global placement (``SIGNOFF PARTIAL`` with lock, exceptions, sdc and constrained passed, ``FLOORPLAN PASS`` at 51.3% with the cells grown 1.20 times).
+
+.. list-table:: Tree stage, release 1.0 (run R), run H and run I
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run H
+     - run I
+   * - logic cells after synthesis
+     - 96,051
+     - 96,051
+     - 94,334
+   * - setup at placement, func, slow (ns)
+     - +0.215
+     - +0.215
+     - +0.112
+   * - setup, func, slow (WNS / TNS, ns)
+     - -1.571 / -6.873
+     - +0.086 / 0
+     - +0.009 / 0
+   * - setup, shift, slow (ns)
+     - +0.440
+     - -0.451
+     - -0.350
+   * - hold, func, fast (ns)
+     - +0.145
+     - +0.093
+     - +0.093
+   * - tree power, typical (mW)
+     - 44.68
+     - 20.98
+     - 20.73
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 1.243 / 0.704
+     - 1.018 / 0.581
+     - 1.095 / 0.560
+   * - worst register clock-pin slew, slow (ps)
+     - 112.2
+     - 109.8
+     - 104.3
+   * - tree cells (area, um2)
+     - 5,325 (210,409)
+     - 4,302 (82,417)
+     - 4,297 (81,700)
+   * - hold cells (area, um2)
+     - 8,403 (137,223)
+     - 5,597 (91,410)
+     - 6,318 (103,171)
+   * - tie cells
+     - 10,708
+     - 10,708
+     - 1,299
+   * - standard-cell area (mm2)
+     - 2.214
+     - 2.040
+     - 1.963
+
+Run I's worst setup endpoint at the tree stage is the enable of ``u_gate_3`` in solver lane 0 (+0.009 ns, from ``scale_2``), the path class that RR-2 warns of. Shift mode misses at ``spi_miso`` as in run H, before the global-route stage moves the SPI tap. Run I holds 721 more hold cells than run H at this stage, 149 of them from the shift-mode repair against 81 in run H.
+
+Outline estimate
+~~~~~~~~~~~~~~~~
+
+The outline is derived from the final cell area, which no release 1.1 run has yet. An estimate from run I's tree stage: run H grew by 0.048 mm2 from the tree stage to global route, and release 1.0 by 0.02% from global route to the final database, so run I's final cells would be about 2.01 mm2. Cells and macros (1.351 mm2) then fill 52% of 6.47 mm2, a side of 2543 um. In whole 30.24 um steps that is 84 steps, a 2540.16 um core (52.1%) and a 3265.92 um die, which is the plan's estimate. The outline stays at release 1.0's until run I's global route gives the measured area.
