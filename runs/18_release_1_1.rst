@@ -205,11 +205,12 @@ Not done in run H: detailed route, the ECO and sign-off. Its database stays in t
 Run I: every release 1.1 change on release 1.0's outline
 --------------------------------------------------------
 
-Run I builds the release 1.1 flow from an empty build folder (``make grt FLOW_THREADS=6``), on release 1.0's outline, so that the outline can be derived again from its cell area. It needed three attempts at the tree stage:
+Run I builds the release 1.1 flow from an empty build folder (``make grt FLOW_THREADS=6``), on release 1.0's outline, so that the outline can be derived again from its cell area. Its tree stage stopped three times before it passed:
 
-- At ``6c4127f`` the tie check stopped the tree stage: one legalization had left ``u_ring2``'s ``A_BIST_BM[35]`` 62.3 um from its new tie (FLW-0403). The ties were then settled in up to three rounds of grouping and legalization (``f4c1e7c`` and its parent).
-- The three rounds sent that tie back to the same site each time, so a tie still beyond 50 um now trades places with the nearest movable cell of its width. The first trade set the location before the orientation, and ``setOrient`` moves the box about the origin, so both cells landed one row off and overlapped their neighbours (DPL-0033).
-- With the orientation set first, the tree stage of ``f4fd313`` passed: one tie traded places with a ``buf_1``, and the largest tie distance is 49.1 um.
+- At ``6c4127f`` the tie check stopped the tree stage: one legalization had left ``u_ring2``'s ``A_BIST_BM[35]`` 62.3 um from its new tie (FLW-0403).
+- At ``2feefd0`` the ties were settled in up to three rounds of grouping and legalization. All three rounds sent that tie back to the same site, 62.3 um away, and the check stopped the stage again.
+- At ``1fd9aab`` a tie still beyond 50 um after the rounds trades places with the nearest movable cell of its width. The trade set the location before the orientation, and ``setOrient`` moves the box about the origin, so the tie and the ``buf_1`` landed one row off and overlapped their neighbours (DPL-0033).
+- At ``f4fd313``, with the orientation set first, the tree stage passed. One tie traded places with a ``buf_1``, and the largest tie distance is 49.1 um.
 
 Synthesis, the floorplan, the grid and global placement were built once, at ``30a6be3``, and their inputs did not change afterwards. ``make early`` and ``make floorplan-check`` passed on that global placement (``SIGNOFF PARTIAL`` with lock, exceptions, sdc and constrained passed, ``FLOORPLAN PASS`` at 51.3% with the cells grown 1.20 times).
 
