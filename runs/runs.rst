@@ -594,6 +594,28 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 2.040
      - 49.0%
      - 96,051
+   * - run H
+     - ``81d1830``, run R's stages through scan reused
+     - global route, repair, antennas
+     - -0.149
+     - -1.02
+     - +0.083 (func)
+     - 0
+     - not run
+     - 2.088
+     - 49.7%
+     - 96,051
+   * - run I, every release 1.1 change on release 1.0's outline (three stopped attempts at the tree stage)
+     - ``f4fd313`` (synthesis to global placement built at ``30a6be3``, same inputs)
+     - clock tree, repair
+     - +0.009
+     - 0
+     - +0.093 (func), +0.076 (shift)
+     - not routed
+     - not run
+     - 1.963
+     - 47.9%
+     - 94,334
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
