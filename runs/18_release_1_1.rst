@@ -200,7 +200,13 @@ Run H's global route took 1 h 10 min from the tap session to the saved database 
 
 Setup at global route is better than release 1.0's -0.292 ns, so the tree passes the plan's bar for detailed routing. The clock-gate enables are all positive and their worst is 19 ps better than release 1.0's. In release 1.0 the same enables lost 0.2 to 0.4 ns from global to detailed route (``17_recovery.rst``), so RR-2 stays open until run H or run I is routed. Of the 2,573 fewer hold cells, the SRAM inputs keep 4,048 against 4,002, and those across the gated and ungated trees (the scan data and register classes) fall from 3,819 to 1,607, as the lower skew between the trees predicts.
 
-Not done in run H: detailed route, the ECO and sign-off. Its database stays in the build cache of the working machine for a later detailed route.
+Detailed route of run H stopped in its first minutes on a pin with no route guide::
+
+   [ERROR DRT-0222] Pin clkbuf_leaf_20_clk_core_p2c_far0/X is not visited by any guide
+
+The tree stage had given the SPI mux's ``clk_core`` input a far-leaf buffer of its own, and the global-route stage moved that input to another net, so the buffer was left driving nothing. Release 1.0 moved the input off a net that kept other loads. The route stage now removes buffers and inverters without a load before the fillers go in (``7d3cc88``), and in run H it removed 10. That commit was applied to run H's worktree alone, so that only detailed route ran again. An earlier merge of later commits into that worktree had changed its stage hashes; they were computed again at run H's commit and dated before its databases, so that no earlier stage was rebuilt.
+
+Not done in run H in this record: the detailed route that was running when it was written, the ECO and sign-off.
 
 Run I: every release 1.1 change on release 1.0's outline
 --------------------------------------------------------
