@@ -278,7 +278,46 @@ Synthesis, the floorplan, the grid and global placement were built once, at ``30
 
 Run I's worst setup endpoint at the tree stage is the enable of ``u_gate_3`` in solver lane 0 (+0.009 ns, from ``scale_2``), the path class that RR-2 warns of. Shift mode misses at ``spi_miso`` as in run H, before the global-route stage moves the SPI tap. Run I holds 721 more hold cells than run H at this stage, 149 of them from the shift-mode repair against 81 in run H.
 
+Global route
+~~~~~~~~~~~~
+
+Run I's global route ran from 08:27 to 10:18 at six threads, with no overflow. The SPI tap put the SPI registers at 2.238 to 3.675 ns around a core median of 3.026 ns, and the tie check passed (1,299 ties, no trade needed). Figures from the stage report (``5_1_grt_timing.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run H
+     - run I
+   * - setup, func, slow (WNS / TNS, ns)
+     - -0.292 / -5.022
+     - -0.149 / -1.018
+     - -0.507 / -4.526
+   * - setup, shift, slow (ns)
+     - not kept
+     - +0.520
+     - +0.597
+   * - hold, func, fast (ns)
+     - +0.101
+     - +0.083
+     - +0.075
+   * - standard-cell area (mm2)
+     - 2.261
+     - 2.088
+     - 2.013
+
+::
+
+   u_core/u_solver/g_lane[0].u_lane/low_1[2][24]$_DFF_P_/D   -0.507 (VIOLATED)
+   u_core/u_solver/g_lane[0].u_lane/low_1[2][23]$_DFF_P_/D   -0.454 (VIOLATED)
+   u_core/u_solver/g_lane[0].u_lane/low_1[2][22]$_DFF_P_/D   -0.436 (VIOLATED)
+   u_core/u_solver/g_lane[0].u_lane/low_1[2][21]$_DFF_P_/D   -0.378 (VIOLATED)
+   u_core/u_solver/g_lane[0].u_lane/low_1[0][24]$_DFF_P_/D   -0.337 (VIOLATED)
+
+Setup at run I's global route is worse than release 1.0's -0.292 ns, so run I does not meet the plan's bar for detailed routing. The worst endpoints are register paths in solver lane 0 (``low_1``), not clock-gate enables. Run H, with the same tree on release 1.0's netlist and placement, reached -0.149 ns, so the loss comes with run I's netlist or placement: the synthesis change already cost 0.10 ns at placement (+0.112 against +0.215 ns), and the shared ties change the placement. The paths were not read further in this record, and that diagnosis is the next step before run I, or a run at the new outline, is routed.
+
 Outline estimate
 ~~~~~~~~~~~~~~~~
 
-The outline is derived from the final cell area, which no release 1.1 run has yet. An estimate from run I's tree stage: run H grew by 0.048 mm2 from the tree stage to global route, and release 1.0 by 0.02% from global route to the final database, so run I's final cells would be about 2.01 mm2. Cells and macros (1.351 mm2) then fill 52% of 6.47 mm2, a side of 2543 um. In whole 30.24 um steps that is 84 steps, a 2540.16 um core (52.1%) and a 3265.92 um die, which is the plan's estimate. The outline stays at release 1.0's until run I's global route gives the measured area.
+The outline is derived from the final cell area, which no release 1.1 run has yet. An estimate from run I's tree stage: run H grew by 0.048 mm2 from the tree stage to global route, and release 1.0 by 0.02% from global route to the final database, so run I's final cells would be about 2.01 mm2. Cells and macros (1.351 mm2) then fill 52% of 6.47 mm2, a side of 2543 um. In whole 30.24 um steps that is 84 steps, a 2540.16 um core (52.1%) and a 3265.92 um die, which is the plan's estimate. Run I's global route then measured 2.013 mm2, against 0.02% growth to the final database in release 1.0. Cells and macros fill 52% of 6.468 mm2, a side of 2543 um, so 84 steps (2540.16 um core, 52.1%, 3265.92 um die) stand. The outline is not yet changed in ``flow/outline.tcl``, because the setup loss above is to be understood first.

@@ -616,6 +616,17 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 1.963
      - 47.9%
      - 94,334
+   * - run I
+     - ``f4fd313``
+     - global route, repair, antennas
+     - -0.507
+     - -4.53
+     - +0.075 (func)
+     - 0
+     - not run
+     - 2.013
+     - 48.6%
+     - 94,334
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
