@@ -167,7 +167,7 @@ The plan for release 1.1 (power and area recovery) was reviewed against the kit'
      - serious
      - The 100 ps leaf rule, the trunk kept at ``buf_16``, and each clock gate tapped on the tree by its registers' arrival. Detailed route before the ECO must be no worse than -0.215 ns.
      - setup at the tree, global route and detailed route against release 1.0, with the worst clock-gate enables listed
-     - open: run H's global route -0.149 ns against release 1.0's -0.292 ns, clock-gate enables all positive (worst +0.084 ns); detailed route not yet run (``runs/18_release_1_1.rst``)
+     - open: run H's global route -0.149 ns against release 1.0's -0.292 ns, clock-gate enables all positive (worst +0.084 ns); run I's global route -0.507 ns on register paths of solver lane 0; detailed route not yet run (``runs/18_release_1_1.rst``)
    * - RR-3
      - Release 1.0's 8,444 hold cells are already ``dlygate4sd3_1``, and balancing with delay cells would add fast-corner skew (slow-to-fast delay ratio 2.19 against 1.96 for buffers).
      - minor
