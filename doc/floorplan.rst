@@ -1,14 +1,14 @@
 Pipirima-HFD floorplan
 ======================
 
-The chip is a square die of 3356.64 um with a square core of 2630.88 um, a ring of 64 pads (16 a side) and nine 512x64 SRAM macros. The macros stand in two columns on the west and east core edges, with their pins facing north into a band of logic above each of them, and the datapath fills the spine between the columns. A 300 um square at the north-east core corner is kept free for the temperature sensor of the next revision. The grid is a TopMetal1 and TopMetal2 mesh fed from the core supply pads, with Metal5 straps over the macros.
+The chip is a square die of 3265.92 um with a square core of 2540.16 um, a ring of 64 pads (16 a side) and nine 512x64 SRAM macros. The macros stand in two columns on the west and east core edges, with their pins facing north into a band of logic above each of them, and the datapath fills the spine between the columns. A 300 um square at the north-east core corner is kept free for the temperature sensor of the next revision. The grid is a TopMetal1 and TopMetal2 mesh fed from the core supply pads, with Metal5 straps over the macros.
 
 Every size, pad list and layer range below is set once in ``flow/outline.tcl``. The floorplan, grid and placement scripts read it, and so does the floorplan check (``make floorplan-check``), which holds the placed database to it.
 
 Die and core
 ------------
 
-The planned size is 96,000 logic cells with two solver lanes, decided at the first synthesis (the specification, Planned size), and the outline below is frozen with the RTL. The sign-off limits hold the die to at most 11,267,100 um2, the 3356.64 um square.
+The planned size is 96,000 logic cells with two solver lanes, decided at the first synthesis (the specification, Planned size), and the outline below is frozen with the RTL. The sign-off limits hold the die to at most 11,267,100 um2, release 1.0's 3356.64 um square. Release 1.1 derives the outline again from its smaller cells (below), and its own goal holds the die to 10,666,234 um2, the 3265.92 um square.
 
 The core is sized so that standard cells and macros fill 52% of it at the end of the flow. The macros are fixed at 1.351 mm2 (nine of 784.48 x 191.34 um). The cell area comes from the first synthesis of the full RTL, which gave about 2.8 times the cell area that the architecture had estimated (1.73 mm2 with scan flops, against 0.62 mm2).
 
@@ -40,7 +40,11 @@ The core is sized so that standard cells and macros fill 52% of it at the end of
 
 The core side is then taken as a whole number of 30.24 um steps, which is 63 sites and 8 rows, so that rows and sites fill it exactly and its corner lies on both track grids. 84 steps give 2540.16 um (52.4% if the allowance holds), closer to the target than 85 steps (51.2%). The die adds 362.88 um on each side: 70 um for the seal ring, 70 um of bond pad, 180 um of pad cell, and 42.88 um between the pads and the core for the core ring.
 
-The first global route on that core measured 2.208 mm2 of cells, so the allowance was short and the utilization came to 55.2%. Cells and macros then need 6.85 mm2 of core at 52%, a side of 2617 um. The core takes 87 steps, 2630.88 um (51.5% on the same cells), rather than 86 steps, 2600.64 um (52.6%), because detailed routing and its repair still add hold buffers. The die is 3356.64 um square. The first full pass on it measured 51.7% on the final database (cells 2.226 mm2). The floorplan check accepts 48% to 56%. On a database without a clock tree it grows the cell area 1.20 times first, as the cells grew from global placement to the end of that pass (1.849 to 2.226 mm2).
+The first global route on that core measured 2.208 mm2 of cells, so the allowance was short and the utilization came to 55.2%. Release 1.0 therefore took 87 steps, a 2630.88 um core and a 3356.64 um die, and measured 52.2% on its final database (cells 2.262 mm2).
+
+Release 1.1 shares the tie cells, sizes the clock tree to its loads and leaves no gate input constant, and its cells shrank by about 0.25 mm2. Run I, with every release 1.1 change on release 1.0's outline, measured 2.013 mm2 of cells at global route, and release 1.0 grew only 0.02% from global route to its final database. Cells and macros then need 6.468 mm2 of core at 52%, a side of 2543 um. The core takes 84 steps, 2540.16 um (52.1% on those cells), rather than 85 steps, 2570.40 um (50.9%). The die is 3265.92 um square, 5.3% less area than release 1.0's.
+
+The floorplan check accepts 50% to 54% on the final database. One step moves utilization by 1.25 points at this size, and two builds of the same inputs have differed by 3,442 hold cells, about 0.5 points. On a database without a clock tree it grows the cell area 1.10 times first, as run I's cells grew from global placement to global route (1.835 to 2.013 mm2).
 
 Pad ring
 --------
@@ -155,13 +159,13 @@ Each macro has all of its signal pins on one long edge, the bottom edge in its L
    * - west, flush with the west core edge
      - ``u_ring0``, ``u_ring1``, ``u_ring2``, ``u_corr0``, ``u_corr1``
      - 362.88 to 1147.36
-     - 334.08
+     - 315.18
    * - east, flush with the east core edge
      - ``u_dint0``, ``u_dint1``, ``u_coef0``, ``u_coef1``
-     - 2209.28 to 2993.76
-     - 390.78
+     - 2118.56 to 2903.04
+     - 368.10
 
-The spine between the columns is 1061.92 um wide. The east column ends 393.18 um below the keep-out. These figures were read from the global placement of run A (``d758bd5``).
+The spine between the columns is 971.20 um wide. The east column ends 370.50 um below the keep-out. These figures were read from the global placement of run J, the first run on release 1.1's outline.
 
 - Every macro has a 10 um halo in which rows are cut, so no cell touches its edges.
 - The bands hold the wrappers, the BIST collars and the hold buffers that the macro inputs will need (input hold reaches 1.4 ns at the slow corner).
@@ -170,7 +174,7 @@ The spine between the columns is 1061.92 um wide. The east column ends 393.18 um
 Keep-out
 --------
 
-The keep-out is the square from (2693.76, 2693.76) to (2993.76, 2993.76) um. It has a hard placement blockage, routing obstructions on Metal1 to Metal5, and no rows, so no cell, Metal1 rail or via stack is placed there. Only the TopMetal1 and TopMetal2 straps cross it.
+The keep-out is the square from (2603.04, 2603.04) to (2903.04, 2903.04) um. It has a hard placement blockage, routing obstructions on Metal1 to Metal5, and no rows, so no cell, Metal1 rail or via stack is placed there. Only the TopMetal1 and TopMetal2 straps cross it.
 
 Power grid
 ----------

@@ -64,7 +64,7 @@ Units
 Planned size
 ~~~~~~~~~~~~
 
-The unit estimates add up to about 32,000 cells. The first synthesis of the full RTL gave about 95,500 logic cells with two solver lanes, about 81,000 with one lane and about 110,000 with three, and about 14,000 flops. Most of the difference lies in the sixteen-bit multipliers, which this kit maps without a full-adder cell. ``SOLVER_LANES`` stays at 2. One lane would still be about 2.5 times the estimate and would halve the channel count to six, and three lanes would add 15% of cells for an update budget that two lanes already meet with 23% to spare. The planned size is therefore 96,000 logic cells, and the sign-off limits hold the design to it. With that size the core is 2630.88 um and the die 3356.64 um square at 52% utilization (see the floorplan notes), and the outline is frozen with the RTL.
+The unit estimates add up to about 32,000 cells. The first synthesis of the full RTL gave about 95,500 logic cells with two solver lanes, about 81,000 with one lane and about 110,000 with three, and about 14,000 flops. Most of the difference lies in the sixteen-bit multipliers, which this kit maps without a full-adder cell. ``SOLVER_LANES`` stays at 2. One lane would still be about 2.5 times the estimate and would halve the channel count to six, and three lanes would add 15% of cells for an update budget that two lanes already meet with 23% to spare. The planned size is therefore 96,000 logic cells, and the sign-off limits hold the design to it. With that size release 1.0 had a 2630.88 um core and a 3356.64 um square die at 52% utilization. Release 1.1 sizes its clock tree to its loads and shares its tie cells, and the same utilization gives a 2540.16 um core and a 3265.92 um die (see the floorplan notes).
 
 Number formats
 --------------

@@ -206,7 +206,41 @@ Detailed route of run H stopped in its first minutes on a pin with no route guid
 
 The tree stage had given the SPI mux's ``clk_core`` input a far-leaf buffer of its own, and the global-route stage moved that input to another net, so the buffer was left driving nothing. Release 1.0 moved the input off a net that kept other loads. The route stage now removes buffers and inverters without a load before the fillers go in (``7d3cc88``), and in run H it removed 10. That commit was applied to run H's worktree alone, so that only detailed route ran again. An earlier merge of later commits into that worktree had changed its stage hashes; they were computed again at run H's commit and dated before its databases, so that no earlier stage was rebuilt.
 
-Not done in run H in this record: the detailed route that was running when it was written, the ECO and sign-off.
+Run H's detailed route then ran from 08:28 to 10:27 at eight threads and ended with no DRC violation and no antenna violation (6,884,777 um of wire). Its database was extracted and timed as the ECO stage does before its first pass (``flow/extract.tcl`` and ``flow/timing_report.tcl`` on ``5_2_route.odb``, at four threads), and ``scripts/clock_tree_report.tcl`` read the tree on the same SPEF files (``run_h/clock_tree_5_2_route_func_slow.txt``):
+
+.. list-table:: Detailed route before the ECO, release 1.0 (run R) against run H, same placement
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run H
+   * - setup, func, slow (WNS / TNS, ns)
+     - -0.215 / -0.620
+     - -0.080 / -0.080
+   * - clock-gate enables below zero
+     - 5
+     - 1
+   * - worst register clock-pin slew, slow (ps)
+     - 123.9 (sign-off SPEF)
+     - 139.1 (``u_scheduler/chan[258]``)
+   * - ``clk_core`` arrival over all registers, slow: min / median / max (ns)
+     - 2.444 / 2.845 / 3.554 (final, sign-off SPEF)
+     - 2.299 / 2.816 / 3.337
+   * - ``clk_core`` skew over all registers, fast (ns)
+     - not read
+     - 0.535
+   * - DRC violations after routing
+     - 0
+     - 0
+
+::
+
+   u_core/u_solver/g_lane[1].g_entry[18].u_gate_entry.u_cell/GATE (sg13g2_slgcp_1)    9.675    9.754   -0.080 (VIOLATED)
+   u_core/u_solver/g_lane[1].g_entry[17].u_gate_entry.u_cell/GATE (sg13g2_slgcp_1)    9.877    9.875    0.002 (MET)
+   u_core/u_solver/g_lane[1].g_entry[16].u_gate_entry.u_cell/GATE (sg13g2_slgcp_1)    9.881    9.838    0.043 (MET)
+   u_core/u_solver/g_lane[0].u_lane/low_1[2][23]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.034   10.911    0.122 (MET)
+
+The sized tree passes RR-2's bar on release 1.0's placement: detailed route ends at -0.080 ns against release 1.0's -0.215 ns, and one enable is below zero against five. The enables of the solver's matrix entries are still the first to fail, since they sit above their leaves and the tree's skew is still about 1 ns. The worst register clock-pin slew is 139.1 ps at the slow corner, under the specification's 150 ps at the typical corner, so RR-1 holds on routed wires here, though with less room than the plan's 100 ps leaf rule suggested. The stage's worst hold over both corners reads -0.062 ns, while its fast-corner report has none below +0.018 ns (``u_coef0`` ``A_DIN[59]``). That endpoint was not read, and the ECO's hold pass would take it. Run H was not taken through the ECO or sign-off, because its netlist and placement are release 1.0's.
 
 Run I: every release 1.1 change on release 1.0's outline
 --------------------------------------------------------
