@@ -161,13 +161,13 @@ The plan for release 1.1 (power and area recovery) was reviewed against the kit'
      - serious
      - Leaves are sized for 100 ps at the slow corner on the placement estimate (about 70 ps typical), from ``buf_4``, ``buf_8`` and ``buf_16``. ``buf_2`` is not offered to the tree.
      - worst clock-pin slew at the tree stage and in the sign-off clocks check of the release 1.1 run
-     - open: worst register clock-pin slew at the slow corner 104.3 ps at run I's tree stage and 129.1 ps at run H's global route (``runs/18_release_1_1.rst``); sign-off not yet run
+     - open: worst register clock-pin slew at the slow corner 104.3 ps at run I's tree stage, 129.1 ps at run H's global route and 139.1 ps on run H's extracted detailed route (``runs/18_release_1_1.rst``); the sign-off clocks check of release 1.1 not yet run
    * - RR-2
      - Weaker leaves lengthen clock-to-Q and delay the clock gates above them, so a gate enable loses about 0.24 ns and release 1.0's worst detailed-route endpoints (-0.215, -0.147, -0.046 ns) would land near -0.45 ns.
      - serious
      - The 100 ps leaf rule, the trunk kept at ``buf_16``, and each clock gate tapped on the tree by its registers' arrival. Detailed route before the ECO must be no worse than -0.215 ns.
      - setup at the tree, global route and detailed route against release 1.0, with the worst clock-gate enables listed
-     - open: run H's global route -0.149 ns against release 1.0's -0.292 ns, clock-gate enables all positive (worst +0.084 ns); run I's global route -0.507 ns on register paths of solver lane 0; detailed route not yet run (``runs/18_release_1_1.rst``)
+     - open: on release 1.0's placement (run H) global route -0.149 ns against -0.292 ns and detailed route -0.080 ns against -0.215 ns, one clock-gate enable below zero against five; run I's global route -0.507 ns on register paths of solver lane 0; no release 1.1 database routed yet (``runs/18_release_1_1.rst``)
    * - RR-3
      - Release 1.0's 8,444 hold cells are already ``dlygate4sd3_1``, and balancing with delay cells would add fast-corner skew (slow-to-fast delay ratio 2.19 against 1.96 for buffers).
      - minor
@@ -179,4 +179,4 @@ The plan for release 1.1 (power and area recovery) was reviewed against the kit'
      - minor
      - The floorplan check's window is two points either side, on the final database.
      - floorplan check seen to fail on a database outside the window and to pass on the release 1.1 database
-     - open: outline not yet re-derived
+     - open: the check with the two-point window failed on run I's global placement at release 1.0's outline (48.7% with the cells grown 1.10 times) and passed on run J's at the 2540.16 um core (52.1%); the final database not yet checked

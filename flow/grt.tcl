@@ -53,9 +53,21 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
-settle_ties [expr {$tie_group_reach / 2}] 3
 global_route -end_incremental -congestion_report_file $congestion
 read_mode $::env(FLOW_SDC)
+
+# SETUP AFTER THE HOLD REPAIR
+# The setup repair times the nets that it creates or moves on estimates until they are routed again, and the
+# hold buffers' legalization moves their neighbours. In run I the worst path read -0.184 ns at the end of the
+# setup repair and -0.490 ns once the hold buffers were legalized and the changed nets routed, with its clock
+# unchanged. Setup is repaired once more on those routes, and hold is repaired again behind it.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+settle_ties [expr {$tie_group_reach / 2}] 3
+global_route -end_incremental -congestion_report_file $congestion
 
 # ANTENNAS
 # The macros' LEF gives antenna areas for their pins, so the router's own check covers the nets into them.
