@@ -349,9 +349,112 @@ Run I's global route ran from 08:27 to 10:18 at six threads, with no overflow. T
    u_core/u_solver/g_lane[0].u_lane/low_1[2][21]$_DFF_P_/D   -0.378 (VIOLATED)
    u_core/u_solver/g_lane[0].u_lane/low_1[0][24]$_DFF_P_/D   -0.337 (VIOLATED)
 
-Setup at run I's global route is worse than release 1.0's -0.292 ns, so run I does not meet the plan's bar for detailed routing. The worst endpoints are register paths in solver lane 0 (``low_1``), not clock-gate enables. Run H, with the same tree on release 1.0's netlist and placement, reached -0.149 ns, so the loss comes with run I's netlist or placement: the synthesis change already cost 0.10 ns at placement (+0.112 against +0.215 ns), and the shared ties change the placement. The paths were not read further in this record, and that diagnosis is the next step before run I, or a run at the new outline, is routed.
+Setup at run I's global route is worse than release 1.0's -0.292 ns, so run I does not meet the plan's bar for detailed routing. The worst endpoints are register paths in solver lane 0 (``low_1``), not clock-gate enables. Run H, with the same tree on release 1.0's netlist and placement, reached -0.149 ns, so the loss comes with run I's netlist or placement: the synthesis change already cost 0.10 ns at placement (+0.112 against +0.215 ns), and the shared ties change the placement. The paths were then read on run I's own databases.
+
+The worst path runs from ``cache_0`` behind ``u_gate_0`` to ``low_1[2][24]`` behind ``u_gate_1`` of lane 0. Its capture clock is 0.41 ns earlier than its launch clock (3.063 against 2.654 ns with the derates), because the gate taps hung ``u_gate_1`` on a leaf of the ungated tree and ``u_gate_0`` on the gate tree, where run H had both gates on one net. That skew was there from the tree stage on. To find where the rest was lost, the global-route stage was run again on run I's ``5_1_tap.odb`` with the same script and thread count, and with the worst path timed after each step (a scratch copy of ``flow/grt.tcl``, not committed). The stage ended at -0.507 ns as before:
+
+.. list-table:: ``low_1[2][24]`` through run I's global-route stage (slack, ns; launch and capture clock pins' late arrival unchanged at 3.063 and 2.933 ns)
+   :header-rows: 1
+
+   * - after
+     - slack
+   * - global route
+     - -1.654
+   * - slew and capacitance repair, reroute
+     - -1.211
+   * - setup repair (its own estimate)
+     - -0.184
+   * - functional hold repair, legalization and reroute
+     - -0.490
+   * - shift-mode hold repair, legalization and reroute
+     - -0.475
+   * - antenna repair
+     - -0.507
+
+The setup repair had brought the path to -0.184 ns, and 0.31 ns of that was lost when the hold buffers were legalized and the changed nets were routed again. The path is wire-bound (a ``buf_16`` drives 0.211 pF into the one D pin), so the reroute of the repair's own nets and the cells that the legalizer moved cost it most. Run H lost 0.05 ns over the same steps (-0.098 to -0.149 ns). The global-route stage now repairs setup once more after the hold repair, on the rerouted wires, and repairs hold again behind it (``d659701``). The antenna repair's 0.03 ns stays.
 
 Outline estimate
 ~~~~~~~~~~~~~~~~
 
-The outline is derived from the final cell area, which no release 1.1 run has yet. An estimate from run I's tree stage: run H grew by 0.048 mm2 from the tree stage to global route, and release 1.0 by 0.02% from global route to the final database, so run I's final cells would be about 2.01 mm2. Cells and macros (1.351 mm2) then fill 52% of 6.47 mm2, a side of 2543 um. In whole 30.24 um steps that is 84 steps, a 2540.16 um core (52.1%) and a 3265.92 um die, which is the plan's estimate. Run I's global route then measured 2.013 mm2, against 0.02% growth to the final database in release 1.0. Cells and macros fill 52% of 6.468 mm2, a side of 2543 um, so 84 steps (2540.16 um core, 52.1%, 3265.92 um die) stand. The outline is not yet changed in ``flow/outline.tcl``, because the setup loss above is to be understood first.
+The outline is derived from the final cell area, which no release 1.1 run has yet. An estimate from run I's tree stage: run H grew by 0.048 mm2 from the tree stage to global route, and release 1.0 by 0.02% from global route to the final database, so run I's final cells would be about 2.01 mm2. Cells and macros (1.351 mm2) then fill 52% of 6.47 mm2, a side of 2543 um. In whole 30.24 um steps that is 84 steps, a 2540.16 um core (52.1%) and a 3265.92 um die, which is the plan's estimate. Run I's global route then measured 2.013 mm2, against 0.02% growth to the final database in release 1.0. Cells and macros fill 52% of 6.468 mm2, a side of 2543 um, so 84 steps (2540.16 um core, 52.1%, 3265.92 um die) stand. That outline is now in ``flow/outline.tcl`` (``ebeb173``), and run J is the first run on it.
+
+Run J: release 1.1 on its own outline
+-------------------------------------
+
+Run J builds the flow of ``ebeb173`` in ``/var/cache/pipirima/b11-j`` at eight threads. Its synthesis inputs equal run I's, so run I's synthesis result was copied in and the stage was not run again (the stage hashes matched). The floorplan, grid, placement, scan and tree stages ran from 10:57 to 11:27, and the tap session of global route ended at 11:45.
+
+The floorplan check passed on run J's global placement (``run_j/floorplan_check_4_1_global_place.txt``)::
+
+   PASS die: 3265.920 x 3265.920 um, planned 3265.92
+   PASS core: (362.880, 362.880) to (2903.040, 2903.040) um, planned side 2540.16
+   PASS utilization: 49.3% (cells 1.831 mm2, macros 1.351 mm2), 52.1% with cells grown 1.10 times, target 52% within 2 points
+
+With the same script and outline, it failed on run I's global placement at release 1.0's outline (``run_j/floorplan_check_run_i_outside_window.txt``), which is 48.7% with the same growth and lies outside the new window, though inside the old one::
+
+   FAIL utilization: 46.0% (cells 1.835 mm2, macros 1.351 mm2), 48.7% with cells grown 1.10 times, target 52% within 2 points
+   FLOORPLAN FAIL: 15 items on 4_1_global_place.odb
+
+``make early`` passed on run J's global placement (``SIGNOFF PARTIAL``, the four early checks passed).
+
+Tree stage
+~~~~~~~~~~
+
+.. list-table:: Tree stage (``5_cts.odb``, placement estimate)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run I
+     - run J
+   * - setup, func, slow (WNS / TNS, ns)
+     - -1.571 / -6.873
+     - +0.009 / 0
+     - -0.247 / -1.793
+   * - setup, shift, slow (ns)
+     - +0.440
+     - -0.350
+     - -0.384
+   * - hold, func, fast (ns)
+     - +0.145
+     - +0.093
+     - +0.100
+   * - clock-gate enables below zero (worst, ns)
+     - 0 (+0.159)
+     - 0 (+0.009)
+     - 0 (+0.102)
+   * - tree power, typical (mW)
+     - 44.68
+     - 20.73
+     - 22.07
+   * - ``clk_core`` arrival, slow: min / median / max (ns)
+     - not read / 3.357 / 4.211
+     - 2.708 / 3.291 / 3.803
+     - 2.876 / 3.351 / 3.704
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 1.243 / 0.704
+     - 1.095 / 0.560
+     - 0.827 / 0.414
+   * - worst register clock-pin slew, slow (ps)
+     - 112.2
+     - 104.3
+     - 102.2
+   * - tree cells (area, um2)
+     - 5,325 (210,409)
+     - 4,297 (81,700)
+     - 4,440 (86,320)
+   * - hold cells (area, um2)
+     - 8,403 (137,223)
+     - 6,318 (103,171)
+     - 5,613 (91,654)
+   * - tie cells
+     - 10,708
+     - 1,299
+     - 1,292
+   * - standard-cell area (mm2)
+     - 2.214
+     - 1.963
+     - 1.951
+
+The smaller core brings the registers closer together, and the tree's skew falls to 0.827 ns at the slow corner, still above the plan's 0.6 ns. The worst setup endpoints are the solver's ``out_data`` and ``store_word`` registers, fed from lane 1 across the spine, where the launch clock is 0.46 ns later than the capture clock and a ``nand2_1`` drives 0.088 pF. The global-route stage repairs them on routed wires. Shift setup misses at ``spi_miso`` before the global-route stage moves the SPI tap, as in runs H and I.
+
+The global-route stage was first started with the script of ``ebeb173``. It was stopped in its slew repair, once run I's replay above had shown the loss after the hold repair, and only its second session (``flow/grt.tcl``, with the change of ``d659701``) was run again, since the tap session's inputs had not changed. Its hash was written for the new script before the session ended.
