@@ -627,6 +627,28 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 2.013
      - 48.6%
      - 94,334
+   * - run H
+     - ``294e2de`` (``81d1830`` with the route stage's fix of ``7d3cc88``)
+     - detailed route, flow's extraction
+     - -0.080
+     - -0.08
+     - -0.062 (worst of both corners, endpoint not read)
+     - 0
+     - 0
+     - not read
+     - 
+     - 96,051
+   * - run J, release 1.1 on its 2540.16 um core
+     - ``ebeb173`` (run I's synthesis, same inputs)
+     - clock tree, repair
+     - -0.247
+     - -1.79
+     - +0.100 (func)
+     - not routed
+     - not run
+     - 1.951
+     - 51.2%
+     - 94,334
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -651,7 +673,7 @@ Records
 - Release 1.0: run R, stopped before its sign-off, with the scan-enable item's failure on a bad database and the tie cells by pin; run S, the release run on run R's build, with its verdict, surviving mutants, own checks and the release commit (``16_release.rst``).
 - Release 1.0's recovery analysis: clock-tree power by step and level, hold cells by endpoint class, the stage-to-sign-off hold correlation, tie cells and constant gate inputs (``17_recovery.rst``).
 - Constant gate inputs removed in synthesis (``17_synthesis_constants.rst``) and tie cells shared (``17_ties.rst``).
-- Release 1.1: the tree trials, run H (the new tree on release 1.0's placement) and run I (every release 1.1 change on release 1.0's outline) (``18_release_1_1.rst``).
+- Release 1.1: the tree trials, run H (the new tree on release 1.0's placement, to detailed route), run I (every release 1.1 change on release 1.0's outline) and run J (release 1.1 on its own outline) (``18_release_1_1.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
