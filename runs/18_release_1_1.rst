@@ -458,3 +458,74 @@ Tree stage
 The smaller core brings the registers closer together, and the tree's skew falls to 0.827 ns at the slow corner, still above the plan's 0.6 ns. The worst setup endpoints are the solver's ``out_data`` and ``store_word`` registers, fed from lane 1 across the spine, where the launch clock is 0.46 ns later than the capture clock and a ``nand2_1`` drives 0.088 pF. The global-route stage repairs them on routed wires. Shift setup misses at ``spi_miso`` before the global-route stage moves the SPI tap, as in runs H and I.
 
 The global-route stage was first started with the script of ``ebeb173``. It was stopped in its slew repair, once run I's replay above had shown the loss after the hold repair, and only its second session (``flow/grt.tcl``, with the change of ``d659701``) was run again, since the tap session's inputs had not changed. Its hash was written for the new script before the session ended.
+
+Global route
+~~~~~~~~~~~~
+
+Run J's global-route session ran from 12:44 to 14:47 at eight threads, with no overflow (16.8% of the routing resources used). The setup repair took the functional mode from -1.656 to -0.082 ns on its own estimate. The hold repair, its legalization and the reroute then left the same endpoint at -0.748 ns, and the new second setup pass (``d659701``) brought it only to -0.624 ns. The stage report (``5_1_grt_timing.rpt``) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - run I
+     - run J
+   * - setup, func, slow (WNS / TNS, ns)
+     - -0.292 / -5.022
+     - -0.507 / -4.526
+     - -0.900 / -6.575
+   * - setup, shift, slow (ns)
+     - not kept
+     - +0.597
+     - +0.351
+   * - hold, every mode, fast (ns)
+     - +0.101
+     - +0.075
+     - +0.074
+   * - cells and macros over the core
+     - 49.7% at release 1.0's outline
+     - 48.6% at release 1.0's outline
+     - 52.0%
+
+::
+
+   u_core/u_solver/g_lane[0].u_lane/high_1[2][23]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.041   11.940   -0.900 (VIOLATED)
+   u_core/u_solver/g_lane[0].u_lane/high_1[2][22]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.037   11.874   -0.837 (VIOLATED)
+   u_core/u_solver/g_lane[0].u_lane/high_1[2][21]$_DFF_P_/D (sg13g2_sdfrbpq_1)   11.059   11.860   -0.801 (VIOLATED)
+
+The worst path is again a lane 0 multiplier, from ``cache_0`` through the operand select into ``high_1[2]``. Its clocks nearly cancel (launch 2.930 ns, capture 2.777 ns with 0.193 ns of reconvergence credit), so this time the loss is in the data path. The cells of the path were read with their positions on run J's global-route database::
+
+   u_core/u_solver/g_lane[0].u_lane/_17134_/Y     sg13g2_nand2_2   2473.0 1712.3  arr 8.871
+   u_core/u_solver/g_lane[0].u_lane/wire61991/X   sg13g2_buf_16    2096.2 1614.1  arr 9.365
+   u_core/u_solver/g_lane[0].u_lane/_17139_/Y     sg13g2_nand2_2   2464.3 1462.9  arr 9.496
+
+The first half of the multiplier lies in the band above ``u_coef0`` (y 1673 to 2041 um) and the second half in the band below it, above ``u_dint1``. Metal1 to Metal4 stop at the macro, and Metal5 runs only east and west over it, so the net goes round the macro's west end at x 2118 um: 380 um west to the slew repair's buffer and back. A nand2_2 then drives 0.221 pF in 0.85 ns. The placer measures that net straight through the macro, and the setup repair estimates its new nets the same way until they are routed, so neither saw the detour.
+
+The share of each unit's cell area in the bands was counted on the three global-route databases (scratch script, not committed):
+
+.. list-table:: Cell area (mm2) in the west bands, the spine and the east bands at global route
+   :header-rows: 1
+
+   * - unit
+     - release 1.0
+     - run I
+     - run J
+   * - solver lane 0
+     - 0 / 0.163 / 0.065
+     - 0 / 0.090 / 0.120
+     - 0 / 0.073 / 0.138
+   * - solver lane 1
+     - 0 / 0.232 / 0
+     - 0 / 0.218 / 0
+     - 0 / 0.216 / 0
+   * - rest of the solver
+     - 0 / 0.421 / 0.131
+     - 0 / 0.431 / 0.057
+     - 0 / 0.378 / 0.106
+   * - correlation unit
+     - 0.190 / 0.127 / 0
+     - 0.197 / 0.112 / 0
+     - 0.203 / 0.107 / 0
+
+Lane 0 moved into the east bands from 28% in release 1.0 to 57% in run I and 65% in run J, and run I's worst path (``low_1[2][24]``, a ``buf_16`` driving 0.211 pF into one D pin) is the same kind. Run J is therefore not routed. Run K holds the two lanes in a strip of the spine along the east column during global placement (``flow/global_place.tcl``).

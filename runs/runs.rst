@@ -649,6 +649,17 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 1.951
      - 51.2%
      - 94,334
+   * - run J
+     - ``d659701``, global-route session alone (its tap session done at ``ebeb173``, same inputs)
+     - global route, repair, antennas
+     - -0.900
+     - -6.58
+     - +0.074 (func)
+     - 0
+     - not run
+     - 2.004
+     - 52.0%
+     - 94,334
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
