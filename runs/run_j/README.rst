@@ -9,3 +9,4 @@ Excerpts of run J (``runs/18_release_1_1.rst``), release 1.1 on its own 2540.16 
 - ``tree_power_5_cts.txt``: ``scripts/tree_power.tcl`` on the tree-stage database with release 1.0's workload activity.
 - ``recovery_5_cts_timing.txt``: ``scripts/recovery_analysis.tcl`` with ``CHECK_PARTS=timing`` on the tree-stage database and the placement estimate.
 - ``cell_growth_5_cts.txt``: ``scripts/cell_growth.tcl`` from the global placement to the tree stage.
+- ``5_1_grt_timing.txt``: the totals, the worst functional endpoints and the mode lines of the global-route stage's report (``5_1_grt_timing.rpt``, written by ``flow/grt.tcl``).
