@@ -167,7 +167,7 @@ The plan for release 1.1 (power and area recovery) was reviewed against the kit'
      - serious
      - The 100 ps leaf rule, the trunk kept at ``buf_16``, and each clock gate tapped on the tree by its registers' arrival. Detailed route before the ECO must be no worse than -0.215 ns.
      - setup at the tree, global route and detailed route against release 1.0, with the worst clock-gate enables listed
-     - open: on release 1.0's placement (run H) global route -0.149 ns against -0.292 ns and detailed route -0.080 ns against -0.215 ns, one clock-gate enable below zero against five; run I's global route -0.507 ns on register paths of solver lane 0; no release 1.1 database routed yet (``runs/18_release_1_1.rst``)
+     - open: on release 1.0's placement (run H) global route -0.149 ns against -0.292 ns and detailed route -0.080 ns against -0.215 ns, one clock-gate enable below zero against five; runs I and J at global route -0.507 and -0.900 ns in solver lane 0, whose multiplier the placer split across a macro; no release 1.1 database routed yet (``runs/18_release_1_1.rst``)
    * - RR-3
      - Release 1.0's 8,444 hold cells are already ``dlygate4sd3_1``, and balancing with delay cells would add fast-corner skew (slow-to-fast delay ratio 2.19 against 1.96 for buffers).
      - minor
