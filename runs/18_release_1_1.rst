@@ -533,10 +533,10 @@ Lane 0 moved into the east bands from 28% in release 1.0 to 57% in run I and 65%
 Run K: solver lanes held in the spine
 -------------------------------------
 
-Run K starts from run J's grid (same inputs, copied into ``/var/cache/pipirima/b11-k``) with two changes to global placement on the branch of this record's work, not on the main line. The solver lanes (``g_lane*.u_lane``, 29,771 cells, 0.383 mm2) join an ``INCLUSIVE`` region, and the tie trade of ``flow/ties.tcl`` skips cells held in a region. Three things were learnt before it was stopped in its placement stage:
+Run K starts from run J's grid (same inputs, copied into ``/var/cache/pipirima/b11-k``) with changes to global placement that are not in the committed flow. The solver lanes (``g_lane*.u_lane``, 29,771 cells, 0.383 mm2) join an ``INCLUSIVE`` region, and the tie trade of ``flow/ties.tcl`` skips cells held in a region. Three things were learnt before it was stopped in its placement stage:
 
 - The placer keeps every other cell out of a region, whatever its type. A region over the whole spine left 1.37 mm2 of other cells 58% of the bands (``GPL-0019``), so it was stopped at once. The region became a strip along the east column, as wide as the lanes need at 40% density (376 um, from x 1732 to 2109 um), after a first width at 50% made the placer raise its target density (``GPL-0302``).
 - One buffer that the timing-driven placer keeps from its repair was left inside the keep-out, and the floorplan check failed on the global placement (``FAIL keepout_cells: 1 instances inside place55917``). Global placement now legalizes before it saves, and the check then passed (50.1%, 53.0% with the cells grown 1.10 times).
 - The lanes went into the strip (0.212 and 0.221 mm2 of lanes 0 and 1 in the spine, against 0.070 and 0.212 in run J), but the rest of the solver moved into the east bands (0.258 mm2, against 0.099), and the placer stretched each multiplier along the 2.5 mm strip. The placement stage's setup read -8.237 ns, with ``xor2_1`` cells driving 65 fF each, against +0.188 ns in run J. The stage then stopped on a tie 67.1 um from a lane register (``FLW-0403``), since the trade could no longer move that register.
 
-A region of 600 um by 1595 um beside the east column, centred between ``u_coef0`` and ``u_coef1``, is being tried next (run K2).
+Run K2 gave the lanes a region of 600 by 1595 um beside the east column, centred between ``u_coef0`` and ``u_coef1`` (from (1508.56, 1058.40) to (2108.56, 2653.56) um, 50.0% in the placer's count). The placer's repair added 8.5% of cell area (run J: 6.1%), and the legalization after global placement then failed (``DPL-0036``): the buffers that the timing-driven placer had added inside the region belong to no group, and the legalizer found no place for them outside it. Every later repair (placement, tree, global route, ECO) adds such buffers too. A lane region therefore needs each stage to add its new buffers inside the region to the lanes' group before it legalizes, which is the next step, or another remedy for the macro detour. The committed flow is still run J's.

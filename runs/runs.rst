@@ -660,7 +660,7 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 2.004
      - 52.0%
      - 94,334
-   * - run K, solver lanes in a strip of the spine (branch, not landed)
+   * - run K, solver lanes in a strip of the spine (not in the committed flow)
      - run J's flow with the lane region, legalization after global placement and the tie trade's region rule
      - placement, repair (stopped on a tie at 67.1 um)
      - -8.237
@@ -670,6 +670,17 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - not run
      - 1.879 (global placement)
      - 50.1% (global placement)
+     - 94,334
+   * - run K2, solver lanes in a 600 by 1595 um region (not in the committed flow)
+     - run K's flow with the shorter region
+     - global placement, stopped in its legalization (DPL-0036)
+     - not timed
+     - not timed
+     - not read
+     - not routed
+     - not run
+     - 
+     - 
      - 94,334
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
