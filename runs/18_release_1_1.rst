@@ -540,3 +540,29 @@ Run K starts from run J's grid (same inputs, copied into ``/var/cache/pipirima/b
 - The lanes went into the strip (0.212 and 0.221 mm2 of lanes 0 and 1 in the spine, against 0.070 and 0.212 in run J), but the rest of the solver moved into the east bands (0.258 mm2, against 0.099), and the placer stretched each multiplier along the 2.5 mm strip. The placement stage's setup read -8.237 ns, with ``xor2_1`` cells driving 65 fF each, against +0.188 ns in run J. The stage then stopped on a tie 67.1 um from a lane register (``FLW-0403``), since the trade could no longer move that register.
 
 Run K2 gave the lanes a region of 600 by 1595 um beside the east column, centred between ``u_coef0`` and ``u_coef1`` (from (1508.56, 1058.40) to (2108.56, 2653.56) um, 50.0% in the placer's count). The placer's repair added 8.5% of cell area (run J: 6.1%), and the legalization after global placement then failed (``DPL-0036``): the buffers that the timing-driven placer had added inside the region belong to no group, and the legalizer found no place for them outside it. Every later repair (placement, tree, global route, ECO) adds such buffers too. A lane region therefore needs each stage to add its new buffers inside the region to the lanes' group before it legalizes, which is the next step, or another remedy for the macro detour. The committed flow is still run J's.
+
+Run K3: soft blockages over the east bands
+------------------------------------------
+
+Run K3 drops the lane region and instead puts a soft placement blockage of 30% maximum density over each band of the east column, from the sixth row above the macro's halo to the halo of the macro above, during global placement only. It is not in the committed flow. The placer counts the blocked share as fixed area (2.199 mm2 of fixed area in ``GPL-0017``, 42.4% utilization of the rest). On its global placement, with the same count as above:
+
+.. list-table:: Cell area (mm2) in the west bands, the spine and the east bands at global placement
+   :header-rows: 1
+
+   * - unit
+     - run J
+     - run K3
+   * - solver lane 0
+     - 0 / 0.070 / 0.133
+     - 0 / 0.177 / 0.032
+   * - solver lane 1
+     - 0 / 0.212 / 0
+     - 0 / 0.212 / 0
+   * - rest of the solver
+     - 0 / 0.368 / 0.099
+     - 0 / 0.373 / 0.097
+   * - correlation unit
+     - 0.203 / 0.096 / 0
+     - 0.242 / 0.056 / 0
+
+Lane 0's share in the east bands falls from 65% to 15%, and the placer's repair adds 6.6% of cell area (run J: 6.1%). The placement stage reads +0.155 ns of setup (run J: +0.188 ns). The tree and global-route stages of run K3 were started at 16:39 and had not ended when this record was written, so whether the detour is gone at global route is open.

@@ -671,6 +671,17 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 1.879 (global placement)
      - 50.1% (global placement)
      - 94,334
+   * - run K3, soft 30% blockages over the east bands (not in the committed flow)
+     - run J's flow with the blockages in global placement
+     - placement, repair
+     - +0.155
+     - 0
+     - not read
+     - not routed
+     - not run
+     - not read
+     - 
+     - 94,334
    * - run K2, solver lanes in a 600 by 1595 um region (not in the committed flow)
      - run K's flow with the shorter region
      - global placement, stopped in its legalization (DPL-0036)
