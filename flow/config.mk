@@ -30,10 +30,6 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # that ABC adds are removed at the floorplan, where the resizer buffers by placement instead.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
-# Constants at the kept boundaries are propagated before the hierarchy is chosen, and the ties and buffers
-# that then drive nothing are removed once the netlist is loaded.
-export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
-export POST_SYNTH_TCL = $(FLOW_ROOT)/flow/synth_odb.tcl
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 

@@ -1,15 +1,9 @@
 source [file join [file dirname [info script]] stage.tcl]
-source [file join [file dirname [info script]] ties.tcl]
 
 load_stage 4_scan.odb
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# TIE CELLS
-# Ties keep their places through this stage's legalization. Left free, they were pushed up to 100 um from
-# their pins where the tree and hold buffers fill the macro bands.
-set_tie_status LOCKED
 
 # MACRO CLOCK PINS
 # The tree builder puts macros on a tree of their own, balanced only coarsely against the registers, and the
@@ -22,18 +16,12 @@ foreach macro [macro_insts] {
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf takes at most 8 sinks. Buffers stand 200 um
-# apart, because a longer tree loses more to the 5% derates. The tree gets no non-default rule, because repair
-# after the tree can stop with ODB-0445 when it has one.
-# Left to itself the builder characterized only buf_16 and used it for every buffer, leaf and dummy load
-# (release 1.0: 44.9 of 78.9 mW in the clock tree). It now gets buf_4, buf_8 and buf_16 with buf_4 leaves, every
-# buffer near the leaves is sized to its load below, and the clock gates are balanced by their taps instead of
-# by dummy loads, which drew 2.6 mW at the tree stage. buf_2 is left out, because a leaf of 8 sinks on it slews
-# over the limit once routed.
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# apart, because a longer tree loses more to the 5% derates. The builder balances the gated trees against the
+# ungated registers with delay buffers of its own. The tree gets no non-default rule, because repair after the
+# tree can stop with ODB-0445 when it has one.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
-  -repair_clock_nets -apply_ndr none -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
-  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+  -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -41,7 +29,7 @@ estimate_parasitics -placement
 # The builder can drive 16 leaf buffers from one root buffer in a gated tree. Such a net is split by position
 # into groups of at most 8 loads, each behind a buffer of its own.
 set dbu [$block getDbUnitsPerMicron]
-set clock_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set clock_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 proc net_loads {net} {
   set loads {}
@@ -191,274 +179,6 @@ foreach net [$block getNets] {
 utl::info FLW 205 "$far_buffers clock buffers added for $far_loads loads more than 150 um from their clock buffer"
 estimate_parasitics -placement
 
-# CLOCK BUFFER SIZES
-# Each leaf takes the smallest of buf_4, buf_8 and buf_16 whose slowest load pin slews at most 100 ps at the slow
-# corner on the placement estimate. That is about 70 ps at the typical corner, which leaves room for the load
-# that extraction adds to the router's wires (16% on the SRAM capture registers) under the specification's
-# 150 ps. The buffers that drive leaves are held to 60 ps, and the trunk above them keeps the builder's buf_16:
-# sized by slew alone, the trunk came out as buf_4 and the registers' median arrival rose from 3.4 to 5.0 ns.
-# Leaves are sized first, so that each parent sees its children's final input pins.
-set leaf_slew_target 0.100
-set branch_slew_target 0.060
-
-proc is_tree_buffer {inst} {
-  if {$inst eq "NULL" || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set output [$inst findITerm X]
-  return [expr {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
-}
-
-proc buffer_height {inst} {
-  if {[info exists ::buffer_heights($inst)]} {
-    return $::buffer_heights($inst)
-  }
-  set height 0
-  foreach load [net_loads [[$inst findITerm X] getNet]] {
-    set child [$load getInst]
-    if {[is_tree_buffer $child]} {
-      set height [expr {max($height, [buffer_height $child] + 1)}]
-    }
-  }
-  set ::buffer_heights($inst) $height
-  return $height
-}
-
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach load [net_loads $net] {
-    set slew [get_property [get_pins [$load getName]] slew_max]
-    set worst [expr {max($worst, $slew)}]
-  }
-  return $worst
-}
-
-proc size_buffer {inst target} {
-  set net [[$inst findITerm X] getNet]
-  foreach name $::clock_buffers {
-    $inst swapMaster [[ord::get_db] findMaster $name]
-    if {[worst_load_slew $net] <= $target} {
-      return
-    }
-  }
-}
-
-proc size_clock_buffers {leaf_target branch_target} {
-  array unset ::buffer_heights
-  set buffers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_tree_buffer $inst]} {
-      lappend buffers [list [buffer_height $inst] $inst]
-    }
-  }
-  set counts {}
-  foreach entry [lsort -integer -index 0 $buffers] {
-    lassign $entry height inst
-    if {$height <= 1} {
-      size_buffer $inst [expr {$height == 0 ? $leaf_target : $branch_target}]
-    }
-    dict incr counts "[[$inst getMaster] getName] height $height"
-  }
-  return [join [lmap key [lsort -dictionary [dict keys $counts]] {format "%s: %d" $key [dict get $counts $key]}] ", "]
-}
-
-utl::info FLW 208 "clock buffers by height and cell: [size_clock_buffers $leaf_slew_target $branch_slew_target]"
-estimate_parasitics -placement
-
-# CLOCK GATE TAPS
-# The builder hangs the clock gates on a tree of their own and balances it only coarsely: on release 1.0's tree
-# the gated registers arrived 0.2 ns before to 0.45 ns after the ungated ones, and the deep subtrees of the
-# solver lanes' gates came last. Each clk_core gate whose registers' median misses the ungated registers' median
-# by more than tap_tolerance moves to the net of the ungated tree that brings it closest, among nets with room
-# under the fanout limit. Nearby nets are preferred, since a long wire to the gate adds its own delay: each um
-# of distance counts as tap_distance_weight ns of miss.
-set tap_tolerance 0.08
-set tap_distance_weight 0.0004
-
-proc clock_arrival_of {iterm} {
-  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
-}
-
-proc is_clock_gate {inst} {
-  return [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]
-}
-
-# Nets reached from a net through buffers and inverters only, and the clock gates that they feed.
-proc ungated_tree {net nets_name gates_name} {
-  upvar $nets_name nets $gates_name gates
-  lappend nets $net
-  foreach load [net_loads $net] {
-    set inst [$load getInst]
-    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
-      if {[$output getNet] ne "NULL"} {
-        ungated_tree [$output getNet] nets gates
-      }
-    } elseif {[is_clock_gate $inst]} {
-      lappend gates $inst
-    }
-  }
-}
-
-# Register clock pins below a net, through buffers, inverters and clock gates.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach load [net_loads $net] {
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master] || [is_clock_gate $inst]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend sinks {*}[clock_sinks [$iterm getNet]]
-        }
-      }
-    } elseif {[[$load getMTerm] getName] eq "CLK"} {
-      lappend sinks $load
-    }
-  }
-  return $sinks
-}
-
-proc median_of {values} {
-  set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-proc tap_clock_gates {root tolerance weight} {
-  set nets {}
-  set gates {}
-  ungated_tree $root nets gates
-  set ungated {}
-  foreach net $nets {
-    foreach load [net_loads $net] {
-      if {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate [$load getInst]]} {
-        lappend ungated [clock_arrival_of $load]
-      }
-    }
-  }
-  set target [median_of $ungated]
-
-  # Candidate taps: nets driven by a tree buffer, at the arrival of their first load
-  set candidates {}
-  foreach net $nets {
-    set driver [net_driver $net]
-    set loads [net_loads $net]
-    if {$driver eq "NULL" || ![is_tree_buffer $driver] || [llength $loads] == 0} {
-      continue
-    }
-    lassign [inst_centre $driver] x y
-    set ::tap_room($net) [expr {8 - [llength $loads]}]
-    lappend candidates [list $net [clock_arrival_of [lindex $loads 0]] $x $y]
-  }
-
-  set moves {}
-  foreach gate $gates {
-    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    set clock_pin [$gate findITerm CLK]
-    set arrival [clock_arrival_of $clock_pin]
-    set miss [expr {[median_of [lmap sink $sinks {clock_arrival_of $sink}]] - $target}]
-    if {abs($miss) > $tolerance} {
-      lappend moves [list [expr {abs($miss)}] $gate $clock_pin [expr {$arrival - $miss}]]
-    }
-  }
-
-  set moved 0
-  foreach move [lsort -real -decreasing -index 0 $moves] {
-    lassign $move size gate clock_pin want
-    lassign [inst_centre $gate] gate_x gate_y
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate net arrival x y
-      if {$::tap_room($net) <= 0} {
-        continue
-      }
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($::dbu)}]
-      set score [expr {abs($arrival - $want) + $weight * $distance}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $net]
-      }
-    }
-    set old [$clock_pin getNet]
-    set new [lindex $best 1]
-    if {$best eq "" || $new eq $old} {
-      continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect $new
-    incr ::tap_room($new) -1
-    if {[info exists ::tap_room($old)]} {
-      incr ::tap_room($old)
-    }
-    incr moved
-  }
-  return [list $moved [llength $gates] $target]
-}
-
-# Buffers left without loads, and the dummy loads that only balanced them, are removed.
-proc remove_idle_clock_buffers {} {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![is_tree_buffer $inst]} {
-        continue
-      }
-      set net [[$inst findITerm X] getNet]
-      set live 0
-      set dummies {}
-      foreach load [net_loads $net] {
-        if {[string match clkload* [[$load getInst] getName]]} {
-          lappend dummies [$load getInst]
-        } else {
-          set live 1
-        }
-      }
-      if {$live} {
-        continue
-      }
-      foreach dummy $dummies {
-        odb::dbInst_destroy $dummy
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set found 1
-    }
-  }
-  return $removed
-}
-
-# Every register clock pin that the tree builder found must still be reached from a clock pad.
-proc clock_pins_reached {} {
-  set count 0
-  foreach pad $::clock_pads {
-    set net [[[[ord::get_db_block] findInst $pad] findITerm p2c] getNet]
-    incr count [llength [clock_sinks $net]]
-  }
-  return $count
-}
-set clock_pins_before [clock_pins_reached]
-
-set core_root [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
-for {set pass 1} {$pass <= 2} {incr pass} {
-  report_worst_slack -max -digits 3
-  lassign [tap_clock_gates $core_root $tap_tolerance $tap_distance_weight] moved gates target
-  estimate_parasitics -placement
-  utl::info FLW 210 [format "tap pass %d: %d of %d clk_core gates moved toward the ungated median %.3f ns" \
-    $pass $moved $gates $target]
-}
-
-utl::info FLW 211 "[remove_idle_clock_buffers] clock buffers without loads removed"
-estimate_parasitics -placement
-if {[clock_pins_reached] != $clock_pins_before} {
-  utl::error FLW 213 "clock pins reached from the pads: [clock_pins_reached] after the taps, $clock_pins_before before"
-}
-
 # MACRO CLOCK FEED
 # Each macro gets its own buffer at its clock pin, fed two tree levels above its earliest capture register,
 # so the macro is clocked about one buffer ahead of its read data's capture. The address and write-data
@@ -527,10 +247,6 @@ foreach macro [macro_insts] {
 }
 estimate_parasitics -placement
 
-foreach entry $macro_buffers {
-  size_buffer [$block findInst [lindex $entry 1]_clock_buffer] $leaf_slew_target
-}
-
 # A macro that still arrives after its earliest capture register is moved one level further up.
 foreach entry $macro_buffers {
   lassign $entry macro role capture levels
@@ -545,19 +261,6 @@ foreach entry $macro_buffers {
     }
   }
 }
-estimate_parasitics -placement
-
-# CLOCK SLEW AFTER THE TAPS
-# The taps and the macro feed change the loads that the sizes were chosen for, so every tree buffer whose
-# slowest load now slews over the leaf target takes the next size that meets it.
-set upsized 0
-foreach inst [$block getInsts] {
-  if {[is_tree_buffer $inst] && [worst_load_slew [[$inst findITerm X] getNet]] > $leaf_slew_target} {
-    size_buffer $inst $leaf_slew_target
-    incr upsized
-  }
-}
-utl::info FLW 214 "$upsized clock buffers sized again for their loads after the taps"
 estimate_parasitics -placement
 
 # TEST CLOCK TAPS
@@ -587,18 +290,7 @@ proc median_arrival {net_pattern} {
   return [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
 }
 
-set core_nets {}
-set core_gates {}
-ungated_tree $core_root core_nets core_gates
-set core_arrivals {}
-foreach net $core_nets {
-  foreach load [net_loads $net] {
-    if {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate [$load getInst]]} {
-      lappend core_arrivals [clock_arrival_of $load]
-    }
-  }
-}
-set core_median [median_of $core_arrivals]
+set core_median [median_arrival clknet_leaf_*clk_core_p2c]
 foreach {mux tree} {u_link_clock_mux link_clk u_spi_clock_mux spi_clk} {
   set cell [$block findInst u_core/u_clk_rst.$mux.u_cell]
   set input [$cell findITerm A1]
@@ -633,12 +325,10 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 
-# SRAM inputs need up to 1.4 ns of hold at the slow corner. The margin is the global-route stage's 0.09 ns plus
-# 0.02 ns, by which this stage read more optimistic than global route against sign-off at 99% of release 1.0's
-# endpoints (0.067 against 0.049 ns, runs/17_recovery.rst). The few endpoints beyond that are left to global
-# route. The hold buffers and their legalization cost some setup, which a short second pass takes back.
-set hold_margin 0.11
-repair_timing -hold -hold_margin $hold_margin -verbose
+# SRAM inputs need up to 1.4 ns of hold at the slow corner. The margin covers part of what the routed wires
+# take from the placement estimate. The hold buffers and their legalization cost some setup, which a short
+# second pass takes back.
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 50 -skip_buffering
@@ -650,17 +340,10 @@ detailed_placement
 # analysis.
 read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
-
-# TIE PINS
-# Legalization still moves the tied pins, by up to 65 um from a held tie, so pins beyond the settled reach are
-# grouped again and only their new ties are legalized.
-settle_ties [expr {$tie_group_reach / 2}] 3
-set_tie_status PLACED
 check_placement -verbose
 global_connect
-set tie_summary [check_ties]
 save_stage 5_cts.odb
 
 # REPORTS
@@ -703,6 +386,3 @@ foreach inst [macro_insts] {
 report_checks -path_delay max -corner slow -from $read_pins -group_path_count 9 -format end -digits 3 >> $reports
 report_checks -path_delay max -corner slow -from $read_pins -format full_clock_expanded -digits 3 >> $reports
 report_design_area >> $reports
-set out [open $reports a]
-puts $out $tie_summary
-close $out

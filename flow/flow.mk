@@ -13,14 +13,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # STAGE INPUTS
 # A stage is redone when the hash of its inputs changes, whatever the file dates say.
-SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth_canonicalize.tcl flow/synth_odb.tcl $(FLOW_SDC)
+SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk $(FLOW_SDC)
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.sha flow/floorplan.tcl flow/outline.tcl flow/stage.tcl flow/rc.tcl
 PDN_INPUTS = $(FLOW_DIR)/2_floorplan.sha flow/pdn.tcl flow/outline.tcl
 GLOBAL_PLACE_INPUTS = $(FLOW_DIR)/3_pdn.sha flow/global_place.tcl
-PLACE_INPUTS = $(FLOW_DIR)/4_1_global_place.sha flow/place.tcl flow/ties.tcl
-SCAN_INPUTS = $(FLOW_DIR)/4_place.sha flow/scan_stitch.tcl flow/ties.tcl
-CTS_INPUTS = $(FLOW_DIR)/4_scan.sha flow/cts.tcl flow/ties.tcl constraints/shift.sdc constraints/bist.sdc
-GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/tap.tcl flow/grt.tcl flow/ties.tcl flow/layers.tcl constraints/shift.sdc constraints/bist.sdc
+PLACE_INPUTS = $(FLOW_DIR)/4_1_global_place.sha flow/place.tcl
+SCAN_INPUTS = $(FLOW_DIR)/4_place.sha flow/scan_stitch.tcl
+CTS_INPUTS = $(FLOW_DIR)/4_scan.sha flow/cts.tcl constraints/shift.sdc constraints/bist.sdc
+GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/tap.tcl flow/grt.tcl flow/layers.tcl constraints/shift.sdc constraints/bist.sdc
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl flow/layers.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_2_route.sha flow/eco.tcl flow/timing_report.tcl flow/layers.tcl flow/extract.tcl \
              flow/extract_rc.tcl constraints/shift.sdc

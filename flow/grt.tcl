@@ -1,14 +1,9 @@
 source [file join [file dirname [info script]] stage.tcl]
-source [file join [file dirname [info script]] ties.tcl]
 
 load_stage 5_1_tap.odb
 set ::clock_tree_built 1
 read_mode $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Ties keep their places through the repairs' legalization, and tied pins that it moves beyond the settled
-# reach are grouped again after the last repair, as at the tree stage.
-set_tie_status LOCKED
 
 source [file join [file dirname [info script]] layers.tcl]
 set_signal_layers
@@ -36,13 +31,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 
-# The hold margin covers the most that this stage read optimistic against sign-off on release 1.0's endpoints
-# (0.083 ns, runs/17_recovery.rst). Detailed route agreed with sign-off within 3 ps, and the ECO keeps 0.03 ns.
 read_mode $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-set hold_margin 0.09
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -50,34 +42,19 @@ global_route -end_incremental -congestion_report_file $congestion
 # Scan shift hold, with the shift constraints and their case analysis
 read_mode $::env(FLOW_ROOT)/constraints/shift.sdc
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 read_mode $::env(FLOW_SDC)
-
-# SETUP AFTER THE HOLD REPAIR
-# The setup repair times the nets that it creates or moves on estimates until they are routed again, and the
-# hold buffers' legalization moves their neighbours. In run I the worst path read -0.184 ns at the end of the
-# setup repair and -0.490 ns once the hold buffers were legalized and the changed nets routed, with its clock
-# unchanged. Setup is repaired once more on those routes, and hold is repaired again behind it.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
-detailed_placement
-settle_ties [expr {$tie_group_reach / 2}] 3
-global_route -end_incremental -congestion_report_file $congestion
 
 # ANTENNAS
 # The macros' LEF gives antenna areas for their pins, so the router's own check covers the nets into them.
 # The repair legalizes its diodes and reroutes their nets itself.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $::env(FLOW_DIR)/5_1_grt_antenna.rpt
-set_tie_status PLACED
 check_placement -verbose
 global_connect
-set tie_summary [check_ties]
 save_stage 5_1_grt.odb
 
 # REPORTS
@@ -103,6 +80,3 @@ foreach inst [macro_insts] {
 }
 report_checks -path_delay max -corner slow -from $read_pins -group_path_count 9 -format end -digits 3 >> $reports
 report_design_area >> $reports
-set out [open $reports a]
-puts $out $tie_summary
-close $out

@@ -1,12 +1,12 @@
 # DIE AND CORE
 # The core side is a whole number of 30.24 um steps (63 site widths, 8 rows), so rows and sites fill it
 # exactly, and its corner sits on both the 0.48 um and the 0.42 um track grids.
-set core_size 2540.16
+set core_size 2630.88
 set core_margin 362.88         ;# die edge to core edge, on each side
 set die_size [expr {$core_size + 2 * $core_margin}]
 set target_utilization 52.0    ;# percent, cells and macros over the core
-set utilization_window 2.0     ;# percent either side
-set placement_growth 1.10      ;# cell area from global placement to global route, 1.835 to 2.013 mm2 in run I
+set utilization_window 4.0     ;# percent either side
+set placement_growth 1.20      ;# cell area from global placement to the final database, 1.849 to 2.226 mm2 in the run of 9d97832
 
 # KEEP-OUT
 set keepout_size 300.0         ;# square at the north-east core corner

@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] stage.tcl]
-source [file join [file dirname [info script]] ties.tcl]
 
 load_stage 4_1_global_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
@@ -11,12 +10,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # than the placement estimate and the repair there has little room left in the macro bands.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-
-# TIE CELLS
-# Each tied pin has had a tie of its own since the floorplan, so that global placement puts one beside it.
-# Here they are shared by position. repair_tie_fanout takes -max_fanout but ignores it and gives every pin
-# its own tie again.
-share_ties $tie_group_reach
+repair_tie_fanout [get_lib_pins */[lindex $::env(TIELO_CELL_AND_PORT) 0]/[lindex $::env(TIELO_CELL_AND_PORT) 1]]
+repair_tie_fanout [get_lib_pins */[lindex $::env(TIEHI_CELL_AND_PORT) 0]/[lindex $::env(TIEHI_CELL_AND_PORT) 1]]
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -29,10 +24,7 @@ detailed_placement
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering
-
-# The first legalization moves some ties up to 25 um where the macro bands are full. Pins left beyond the
-# settled reach are grouped again at half the group reach before the last legalization.
-settle_ties [expr {$tie_group_reach / 2}] 3
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -56,7 +48,4 @@ foreach inst [macro_insts] {
 report_checks -path_delay max -corner slow -from $read_pins -group_path_count 9 -format end -digits 3 >> $reports
 report_checks -path_delay max -corner slow -from $read_pins -digits 3 >> $reports
 report_design_area >> $reports
-set out [open $reports a]
-puts $out [check_ties]
-close $out
 save_stage 4_place.odb

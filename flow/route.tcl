@@ -7,34 +7,6 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] layers.tcl]
 set_signal_layers
 
-# UNLOADED BUFFERS
-# The SPI clock tap at global route can leave the buffer that fed the SPI mux without a load (run H:
-# clkbuf_leaf_20_clk_core_p2c_far0), and the router stops on an output pin that no guide reaches (DRT-0222).
-# Buffers and inverters that drive nothing are removed, again until none is left.
-set block [ord::get_db_block]
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set net [$output getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-    set found 1
-  }
-}
-utl::info FLW 220 "$removed buffers and inverters without a load removed"
-
 # FILL CELLS
 # Only the plain fillers are used, because the kit's decap cells break M1.b beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

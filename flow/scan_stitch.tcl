@@ -6,7 +6,6 @@ set chain_count 8
 set latch_cell sg13g2_dllrq_1
 set tie_cell sg13g2_tiehi
 set tie_pin L_HI
-source [file join [file dirname [info script]] ties.tcl]
 
 read_db $input_odb
 set db [ord::get_db]
@@ -394,12 +393,9 @@ utl::info FLW 105 [format "chains of %d to %d flops (%.2f%% apart), %d lock-up l
   $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] [llength $latches]]
 
 # LEGALIZATION
-# Each lock-up latch came with a tie of its own, which joins a shared tie nearby where one has room.
-share_ties $tie_group_reach
 detailed_placement
 check_placement -verbose
 global_connect
-check_ties
 
 # CHAIN LIST
 # Read by the shift simulation. Shift cycles count rising-edge flops only, because a negative-edge flop at

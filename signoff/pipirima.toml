@@ -151,18 +151,3 @@ plusargs = ["+test=bist_fault +sram_fault=stuck1 +fault_macro=u_corr1 +fault_add
 [power]
 workload = "test=$activity"
 mode = "$activity_mode"
-
-# RELEASE 1.1 GOALS
-# Power and area recovery: the clock tree and the fixed cells sized to their loads, and the outline derived
-# again from the smaller cell area.
-[[goal]]
-figure = "power_mw"            # workload power at the typical corner, 78.9 mW in release 1.0
-max = 60
-
-[[goal]]
-figure = "cell_area_um2"       # standard cells without fill and decap, 2.262 mm2 in release 1.0
-max = 2080000
-
-[[goal]]
-figure = "die_area_um2"        # 3265.92 um square around a 2540.16 um core, 11,267,100 um2 in release 1.0
-max = 10666234
