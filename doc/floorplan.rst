@@ -1,14 +1,14 @@
 Pipirima-HFD floorplan
 ======================
 
-The chip is a square die of 3265.92 um with a square core of 2540.16 um, a ring of 64 pads (16 a side) and nine 512x64 SRAM macros. The macros stand in two columns on the west and east core edges, with their pins facing north into a band of logic above each of them, and the datapath fills the spine between the columns. A 300 um square at the north-east core corner is kept free for the temperature sensor of the next revision. The grid is a TopMetal1 and TopMetal2 mesh fed from the core supply pads, with Metal5 straps over the macros.
+The chip is a square die of 3356.64 um with a square core of 2630.88 um, a ring of 64 pads (16 a side) and nine 512x64 SRAM macros. The macros stand in two columns on the west and east core edges, with their pins facing north into a band of logic above each of them, and the datapath fills the spine between the columns. A 300 um square at the north-east core corner is kept free for the temperature sensor of the next revision. The grid is a TopMetal1 and TopMetal2 mesh fed from the core supply pads, with Metal5 straps over the macros.
 
 Every size, pad list and layer range below is set once in ``flow/outline.tcl``. The floorplan, grid and placement scripts read it, and so does the floorplan check (``make floorplan-check``), which holds the placed database to it.
 
 Die and core
 ------------
 
-The planned size is 96,000 logic cells with two solver lanes, decided at the first synthesis (the specification, Planned size), and the outline below is frozen with the RTL. The sign-off limits hold the die to at most 11,267,100 um2, release 1.0's 3356.64 um square. Release 1.1 derives the outline again from its smaller cells (below), and its own goal holds the die to 10,666,234 um2, the 3265.92 um square.
+The planned size is 96,000 logic cells with two solver lanes, decided at the first synthesis (the specification, Planned size), and the outline below is frozen with the RTL. The sign-off limits hold the die to at most 11,267,100 um2, the 3356.64 um square.
 
 The core is sized so that standard cells and macros fill 52% of it at the end of the flow. The macros are fixed at 1.351 mm2 (nine of 784.48 x 191.34 um). The cell area comes from the first synthesis of the full RTL, which gave about 2.8 times the cell area that the architecture had estimated (1.73 mm2 with scan flops, against 0.62 mm2).
 
@@ -40,11 +40,7 @@ The core is sized so that standard cells and macros fill 52% of it at the end of
 
 The core side is then taken as a whole number of 30.24 um steps, which is 63 sites and 8 rows, so that rows and sites fill it exactly and its corner lies on both track grids. 84 steps give 2540.16 um (52.4% if the allowance holds), closer to the target than 85 steps (51.2%). The die adds 362.88 um on each side: 70 um for the seal ring, 70 um of bond pad, 180 um of pad cell, and 42.88 um between the pads and the core for the core ring.
 
-The first global route on that core measured 2.208 mm2 of cells, so the allowance was short and the utilization came to 55.2%. Release 1.0 therefore took 87 steps, a 2630.88 um core and a 3356.64 um die, and measured 52.2% on its final database (cells 2.262 mm2).
-
-Release 1.1 shares the tie cells, sizes the clock tree to its loads and leaves no gate input constant, and its cells shrank by about 0.25 mm2. Run I, with every release 1.1 change on release 1.0's outline, measured 2.013 mm2 of cells at global route, and release 1.0 grew only 0.02% from global route to its final database. Cells and macros then need 6.468 mm2 of core at 52%, a side of 2543 um. The core takes 84 steps, 2540.16 um (52.1% on those cells), rather than 85 steps, 2570.40 um (50.9%). The die is 3265.92 um square, 5.3% less area than release 1.0's.
-
-The floorplan check accepts 50% to 54% on the final database. One step moves utilization by 1.25 points at this size, and two builds of the same inputs have differed by 3,442 hold cells, about 0.5 points. On a database without a clock tree it grows the cell area 1.10 times first, as run I's cells grew from global placement to global route (1.835 to 2.013 mm2).
+The first global route on that core measured 2.208 mm2 of cells, so the allowance was short and the utilization came to 55.2%. Cells and macros then need 6.85 mm2 of core at 52%, a side of 2617 um. The core takes 87 steps, 2630.88 um (51.5% on the same cells), rather than 86 steps, 2600.64 um (52.6%), because detailed routing and its repair still add hold buffers. The die is 3356.64 um square. The first full pass on it measured 51.7% on the final database (cells 2.226 mm2). The floorplan check accepts 48% to 56%. On a database without a clock tree it grows the cell area 1.20 times first, as the cells grew from global placement to the end of that pass (1.849 to 2.226 mm2).
 
 Pad ring
 --------
@@ -159,13 +155,13 @@ Each macro has all of its signal pins on one long edge, the bottom edge in its L
    * - west, flush with the west core edge
      - ``u_ring0``, ``u_ring1``, ``u_ring2``, ``u_corr0``, ``u_corr1``
      - 362.88 to 1147.36
-     - 315.18
+     - 334.08
    * - east, flush with the east core edge
      - ``u_dint0``, ``u_dint1``, ``u_coef0``, ``u_coef1``
-     - 2118.56 to 2903.04
-     - 368.10
+     - 2209.28 to 2993.76
+     - 390.78
 
-The spine between the columns is 971.20 um wide. The east column ends 370.50 um below the keep-out. These figures were read from the global placement of run J, the first run on release 1.1's outline.
+The spine between the columns is 1061.92 um wide. The east column ends 393.18 um below the keep-out. These figures were read from the global placement of run A (``d758bd5``).
 
 - Every macro has a 10 um halo in which rows are cut, so no cell touches its edges.
 - The bands hold the wrappers, the BIST collars and the hold buffers that the macro inputs will need (input hold reaches 1.4 ns at the slow corner).
@@ -174,7 +170,7 @@ The spine between the columns is 971.20 um wide. The east column ends 370.50 um 
 Keep-out
 --------
 
-The keep-out is the square from (2603.04, 2603.04) to (2903.04, 2903.04) um. It has a hard placement blockage, routing obstructions on Metal1 to Metal5, and no rows, so no cell, Metal1 rail or via stack is placed there. Only the TopMetal1 and TopMetal2 straps cross it.
+The keep-out is the square from (2693.76, 2693.76) to (2993.76, 2993.76) um. It has a hard placement blockage, routing obstructions on Metal1 to Metal5, and no rows, so no cell, Metal1 rail or via stack is placed there. Only the TopMetal1 and TopMetal2 straps cross it.
 
 Power grid
 ----------
@@ -363,8 +359,7 @@ Placement runs in two stages, so that CI can stop after the first. ``flow/global
 - Global placement runs timing-driven at a target density of 0.62. On IHP it first stopped with RSZ-0169, because the macro's Liberty gives ``A_DOUT`` a capacitance limit of 6.4e-14 in picofarads. The flow reads run-time copies of the three corners with the intended 0.064 pF, which is the top of the delay tables' load index.
 - The resizer leaves nets under case analysis alone, and the functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the flow releases both pins in its own sessions. Without this, ``scan_en`` reached its 13,964 flops unbuffered (a 428 ns slew).
 - With ``test_mode`` released, the clock muxes pass ``clk_core`` to the SPI flops, whose paths then fail by 37 ns, and the placer's timing weights go to a few SPI nets. Holding ``test_mode`` during global placement, so that the weights fell on the solver, left the solver about 4 ns worse after global placement and 1.5 ns worse after the setup repair, so the release stays there.
-- ``repair_design`` follows, then the tie cells are shared and the design is legalized. The floorplan gives every tied pin a tie of its own, so that global placement puts one beside each pin. ``share_ties`` (``flow/ties.tcl``) then groups the pins of each level by position, at most 8 to a tie (the kit's fanout limit) and within 40 um of the group's centre. A pin of a macro is grouped from the edge of the macro's halo, where its tie can stand. One tie is placed at each group's centre and the others are removed. Legalization moves a few ties by up to 25 um in the full macro bands, so after the setup repair the pins more than 50 um from their tie are grouped again at 20 um and legalized, in up to three rounds. A tie that the legalizer still leaves beyond 50 um trades places with the nearest movable cell of its width (``buf_1``, ``inv_2``, ``nand2_1`` or ``nor2_1``) that brings all of its pins within 50 um. The tree and global-route stages end in the same way.
-- Every tied pin must lie within 60 um (Manhattan, tie output to pin) of a tie that drives at most 8 pins. ``check_ties`` stops the placement, scan, tree and global-route stages otherwise, and the stage's report gives the tie count, the largest fanout and the largest distance. The scan stage shares the lock-up latches' ties in the same way, and the tree and global-route stages hold every tie in place (``LOCKED``) through their legalization.
+- ``repair_design`` and ``repair_tie_fanout`` follow, then detailed placement.
 - Setup is then repaired in the functional mode as written (``repair_timing -setup`` on every failing endpoint, with a 0.2 ns margin), followed by detailed placement again and ``optimize_mirroring``. The repair's own rebuffering is left out, because it built chains of 14 to 26 minimum buffers that lost up to 0.5 ns in legalization.
 - Until the chains are stitched, every scan flop takes ``scan_en`` as its enable and its own output as its scan input, so that no input floats.
 - Signals route on Metal2 to Metal5, with tracks at 0.48 um across and 0.42 um up, which match the cells' sites and pins. The global router's layer adjustment is 0.3.
@@ -407,15 +402,11 @@ The repair sized 110 cells up and swapped pins on 56, and took 40 s. Hold is lef
 Clock tree
 ----------
 
-The tree stage builds ``clk_core`` from the pad with ``buf_4``, ``buf_8`` and ``buf_16``, and splits any clock net of more than 8 loads. A register or clock gate more than 150 um from its leaf buffer gets a buffer of its own beside it, fed from the leaf buffer's input, because the builder sometimes gives one leaf registers that lie hundreds of microns apart (run A read 268 ps of clock slew at the typical corner at pins 286 to 800 um from their buffer, against 150 ps).
+The tree stage builds ``clk_core`` from the pad, hangs each clock gate on the registers' tree and lets the builder balance gated against ungated sinks, and splits any clock net of more than 8 loads. A register or clock gate more than 150 um from its leaf buffer gets a buffer of its own beside it, fed from the leaf buffer's input, because the builder sometimes gives one leaf registers that lie hundreds of microns apart (run A read 268 ps of clock slew at the typical corner at pins 286 to 800 um from their buffer, against 150 ps). Each macro's clock is taken two levels above its earliest capture register, so that read data leaves the macro early.
 
-The buffers are then sized to their loads. A leaf takes the smallest cell whose slowest clock pin slews at most 100 ps at the slow corner on the placement estimate, which is about 70 ps at the typical corner and leaves room for the load that extraction adds. The buffers that drive leaves are held to 60 ps, and the trunk above them keeps ``buf_16``, because a trunk sized by slew alone came out as ``buf_4`` and delayed every register by 1.8 ns. The builder's dummy loads are left out.
+In test mode each clock mux takes ``clk_core`` from the tree. The tree stage places the link mux's input on placement parasitics, so that the link registers meet the median of the ungated core registers. The SPI mux's input is chosen again at global route, on the router's parasitics, because the choice made at the tree stage did not hold (run A's SPI registers arrived at 1.6 ns against a core median of 2.9 ns). It goes to the core tree net that puts the middle of the SPI registers' span, from the rising-edge registers to the falling-edge ``miso`` register, on the median of the core registers, so that both ends stay within the 1.2 ns port skew.
 
-The clock gates are balanced by where they tap the tree. Each ``clk_core`` gate whose registers' median arrival misses the ungated registers' median by more than 80 ps moves to the ungated tree net, with room under the fanout limit, that brings it closest, with 0.4 ps of miss counted for each micron of distance to the net's driver. Two passes are made, buffers left without loads are removed, and every tree buffer whose load then slews over 100 ps is sized again. The stage stops if the register clock pins reached from the clock pads are not the same before and after. Each macro's clock is taken two levels above its earliest capture register, so that read data leaves the macro early.
-
-In test mode each clock mux takes ``clk_core`` from the tree. The tree stage places the link mux's input on placement parasitics, so that the link registers meet the median of the ungated core registers. Release 1.0 took that median over the clock pins of the gate tree's leaf nets, which hold the clock gates and no register, so it aimed at the gates' arrival rather than the registers'. The tree stage now takes the median over the ungated registers. The SPI mux's input is chosen again at global route, on the router's parasitics, because the choice made at the tree stage did not hold (run A's SPI registers arrived at 1.6 ns against a core median of 2.9 ns). It goes to the core tree net that puts the middle of the SPI registers' span, from the rising-edge registers to the falling-edge ``miso`` register, on the median of the core registers, so that both ends stay within the 1.2 ns port skew.
-
-.. list-table:: Clock arrival at the slow corner, release 1.0 (run G's final database on sign-off's extraction, ``make clock-tree-report``, ``runs/15_fifth_full_pass.rst``)
+.. list-table:: Clock arrival at the slow corner, run G's final database on sign-off's extraction (``make clock-tree-report``, ``runs/15_fifth_full_pass.rst``)
    :header-rows: 1
 
    * - group

@@ -1,7 +1,7 @@
 Pipirima-HFD integration notes
 ==============================
 
-The part is a 3265.92 um square die in a 64-pin QFN (release 1.0: 3356.64 um). Its ring holds 32 signal pads, eight core supply pairs (VDD and VSS, 1.2 V) and eight I/O supply pairs (IOVDD and IOVSS, 3.3 V), 16 pads a side. Samples enter on the west side and soft decisions leave on the east side, both on ``clk_link``. SPI, the interrupt, the BIST pins and the test controls are on the north side, and the core clock and reset on the south side. The ports, packets, SPI protocol and registers are specified in the interface description (Pipirima-HFD interface).
+The part is a 3356.64 um square die in a 64-pin QFN. Its ring holds 32 signal pads, eight core supply pairs (VDD and VSS, 1.2 V) and eight I/O supply pairs (IOVDD and IOVSS, 3.3 V), 16 pads a side. Samples enter on the west side and soft decisions leave on the east side, both on ``clk_link``. SPI, the interrupt, the BIST pins and the test controls are on the north side, and the core clock and reset on the south side. The ports, packets, SPI protocol and registers are specified in the interface description (Pipirima-HFD interface).
 
 Pad list
 --------
@@ -79,12 +79,12 @@ Start-up
 Resets in operation
 -------------------
 
-``CONTROL.DP_RESET`` restarts the datapath and ``CONTROL.LINK_RESET`` the link, each alone. Register contents survive both. After either, the host resends the block-start flag on each channel. Packets cut by a reset are lost, and the next packet on each side starts with a clean header.
+``CONTROL.DP_RESET`` restarts the datapath and ``CONTROL.LINK_RESET`` the link, each alone. Register contents survive both, except ``DOPPLER_INDEX``, ``DOPPLER_AVG`` and ``NOISE_VAR``, which read 0 after a datapath reset. After either, the host resends the block-start flag on each channel. Packets cut by a reset are lost, and the next packet on each side starts with a clean header.
 
 Keep-out for the temperature sensor
 -----------------------------------
 
-The 300 um square from (2603.04, 2603.04) to (2903.04, 2903.04) um, in die coordinates with the origin at the south-west corner, is held for the temperature sensor of the next revision. It lies in the north-east corner of the core, inside the core ring. The nearest pads are those of pins 48 (``sd_valid``) and 49 (``irq``).
+The 300 um square from (2693.76, 2693.76) to (2993.76, 2993.76) um, in die coordinates with the origin at the south-west corner, is held for the temperature sensor of the next revision. It lies in the north-east corner of the core, inside the core ring. The nearest pads are those of pins 48 (``sd_valid``) and 49 (``irq``).
 
 - It has no standard cell rows and a hard placement blockage, so no cell is placed there.
 - Metal1 to Metal5 carry a routing obstruction over the whole square, so no signal wire, rail or via stack enters it.

@@ -24,7 +24,7 @@ Ports
    * - ``clk_link``
      - in
      -
-     - link clock, 50 MHz, system-synchronous
+     - link clock, 50 MHz, or slower down to 12.5 MHz, system-synchronous. A slower clock makes the readout wait for room in the transmit FIFO
    * - ``smp_data[7:0]``
      - in
      - ``clk_link``
@@ -110,7 +110,7 @@ A sample packet is five bytes with ``smp_valid`` high on each: a header, then I 
    * - 7:6
      - zero
 
-A byte with ``smp_frame`` high always starts a new packet. Data bytes after the fourth and before the next header are ignored. A packet cut short by a header is dropped, and so is a packet whose header has bits 7 to 6 set. The receive FIFO holds 9 samples, 8 in its store and one in its output register. A complete packet that finds it full is dropped and sets ``STATUS.RX_OVERFLOW``. A packet dropped for any other reason does not set it. The sustained rate at full load is 460,800 samples/s, 4.6% of the link.
+A byte with ``smp_frame`` high always starts a new packet. Data bytes after the fourth and before the next header are ignored. A packet cut short by a header is dropped, and so is a packet whose header has bits 7 to 6 set. The receive FIFO holds 9 samples, 8 in its store and one in its output register. The output register loads only while ``clk_core`` runs. A complete packet that finds it full is dropped and sets ``STATUS.RX_OVERFLOW``. A packet dropped for any other reason does not set it. The sustained rate at full load is 460,800 samples/s, 4.6% of the link.
 
 Output packets
 ~~~~~~~~~~~~~~
@@ -146,11 +146,11 @@ SPI
 
 The slave uses mode 0, most significant bit first. ``spi_cs_n`` frames each transfer, and rising ``spi_cs_n`` clears the slave at once. The first byte is ``{read, address[6:0]}``.
 
-- A write is three bytes: command with bit 7 low, then data bits 15 to 8 and 7 to 0. The register is written after the 24th rising edge of ``spi_sck``. A transfer with fewer bits writes nothing.
-- A read is four bytes: command with bit 7 high, a turnaround byte, then the data, bits 15 to 8 and 7 to 0, on ``spi_miso``. ``spi_miso`` is 0 during the command and the turnaround byte. The core samples the register within 100 ns after the eighth rising edge, so the data of a read is the value at that time.
+- A write is three bytes: command with bit 7 low, then data bits 15 to 8 and 7 to 0. The register is written within five ``clk_core`` cycles after the 24th rising edge of ``spi_sck``. A transfer with fewer bits writes nothing.
+- A read is four bytes: command with bit 7 high, a turnaround byte, then the data, bits 15 to 8 and 7 to 0, on ``spi_miso``. ``spi_miso`` is 0 during the command and the turnaround byte. The core samples the register within five ``clk_core`` cycles after the eighth rising edge, so the data of a read is the value at that time.
 - An address that the map leaves out reads 0 and ignores writes.
 - Bits after the 24th of a write and after the 32nd of a read are ignored. ``spi_miso`` is 0 throughout a write and after the data of a read.
-- The slave loads the read data at the 16th rising edge if the core's answer to this read has crossed back by then, and otherwise the read returns 0. With ``clk_core`` running this never happens, because the core answers within 100 ns.
+- The slave loads the read data at the 16th rising edge if the core's answer to this read has crossed back by then, and otherwise the read returns 0. This never happens while five ``clk_core`` cycles last less than six ``spi_sck`` periods (43 ns at 115 MHz), because the core answers within five cycles.
 - When ``clk_core`` stops, every later read returns 0. This holds also for a read that starts within a few core cycles of the previous read's end, when the core's answer to that read is still standing, because the slave ignores an answer that it already sees at the eighth rising edge.
 
 The host keeps ``spi_cs_n`` high for at least 200 ns between transfers and after ``rst_n`` rises, and low for at least 100 ns after the last rising edge of ``spi_sck``. The first transfer after ``rst_n`` rises may start as soon as these 200 ns have passed. Input and output delays are 40 ns against ``spi_sck``.
@@ -158,7 +158,7 @@ The host keeps ``spi_cs_n`` high for at least 200 ns between transfers and after
 Registers
 ---------
 
-Registers are 16 bits wide. ``rst_n`` resets them, and no other reset does. W1C bits are cleared by writing 1. Bits that a register does not name read 0 and ignore writes. With one solver lane the registers of channels 6 to 11 behave in the same way, and so do bits 11 to 6 of ``RING_OVF`` and ``FRAME_SLIP``. ``irq`` comes from a flop and follows ``CONTROL.IRQ_ENABLE`` and ``STATUS`` one core cycle later.
+Registers are 16 bits wide. ``rst_n`` resets them. ``DOPPLER_INDEX``, ``DOPPLER_AVG`` and ``NOISE_VAR`` show datapath state and read 0 after a datapath reset or a BIST pass. No other reset changes a register. W1C bits are cleared by writing 1. Bits that a register does not name read 0 and ignore writes. With one solver lane the registers of channels 6 to 11 behave in the same way, and so do bits 11 to 6 of ``RING_OVF`` and ``FRAME_SLIP``. ``irq`` comes from a flop and follows ``CONTROL.IRQ_ENABLE`` and ``STATUS`` one core cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,7 @@ Registers are 16 bits wide. ``rst_n`` resets them, and no other reset does. W1C 
 
 ``STATUS.RING_OVERFLOW`` and ``STATUS.FRAME_SLIP`` are set whenever a bit of ``RING_OVF`` or ``FRAME_SLIP`` is set, and each is cleared on its own. ``STATUS.PIVOT_CLAMP`` and ``STATUS.DESIGN_FAIL`` are set by any channel's update.
 
-``FF_TABLE[k]`` resets to ``65536 - 2048 * (k + 1)``, from 0.969 at k = 0 to 0.5 at k = 15. With these values a channel that tracks settles near index 5 at 0.5 Hz and near 9 at 5 Hz, and even the longest memory still reads a lost channel as fast fading, so the index can't stick at 0. ``DOPPLER_INDEX``, ``DOPPLER_AVG`` and ``NOISE_VAR`` read 0 after a datapath reset. ``CAPABILITY`` reads 0x002C with two lanes, 0x003C with three and 0x0016 with one.
+``FF_TABLE[k]`` resets to ``65536 - 2048 * (k + 1)``, from 0.969 at k = 0 to 0.5 at k = 15. With these values a channel that tracks settles near index 5 at 0.5 Hz and near 9 at 5 Hz, and even the longest memory still reads a lost channel as fast fading, so the index can't stick at 0. ``DOPPLER_INDEX`` and ``DOPPLER_AVG`` change when an update's Doppler measure ends, and ``NOISE_VAR`` when its channel solve ends. ``CAPABILITY`` reads 0x002C with two lanes, 0x003C with three and 0x0016 with one.
 
 Requests that meet
 ------------------
@@ -267,7 +267,7 @@ Requests that meet
    * - solver write-back and filter or correlation read of ``u_coef0``
      - the filter is granted first, then the solver, then the correlation unit. A channel's taps are written only while none of its filter jobs can run, so a filter job sees one complete tap set
    * - ``bist_start`` during traffic
-     - the pass starts at once. Samples in flight and unsent soft values are lost, the link stays in reset for the pass, and the datapath restarts from reset. Registers keep their values
+     - the pass starts at once. Samples in flight and unsent soft values are lost, the link stays in reset for the pass, and the datapath restarts from reset. Registers keep their values, except ``DOPPLER_INDEX``, ``DOPPLER_AVG`` and ``NOISE_VAR``, which read 0
    * - ``bist_start`` while a pass runs
      - ignored
    * - receive FIFO full
@@ -277,7 +277,7 @@ Requests that meet
    * - transmit FIFO full
      - the deinterleaver waits; nothing is lost
    * - two channels' blocks complete together
-     - they are read out one after the other, lower channel first; the order between channels in the output stream is otherwise free
+     - they are read out one after the other, lower channel first. When a readout ends, the lowest channel with a complete block is read out next
    * - SPI transfer cut short by ``spi_cs_n``
      - nothing is written; a read returns whatever bits were shifted
    * - receive FIFO overflow in the few link cycles before ``CONTROL.LINK_RESET`` is set or a BIST pass starts

@@ -64,7 +64,7 @@ Units
 Planned size
 ~~~~~~~~~~~~
 
-The unit estimates add up to about 32,000 cells. The first synthesis of the full RTL gave about 95,500 logic cells with two solver lanes, about 81,000 with one lane and about 110,000 with three, and about 14,000 flops. Most of the difference lies in the sixteen-bit multipliers, which this kit maps without a full-adder cell. ``SOLVER_LANES`` stays at 2. One lane would still be about 2.5 times the estimate and would halve the channel count to six, and three lanes would add 15% of cells for an update budget that two lanes already meet with 23% to spare. The planned size is therefore 96,000 logic cells, and the sign-off limits hold the design to it. With that size release 1.0 had a 2630.88 um core and a 3356.64 um square die at 52% utilization. Release 1.1 sizes its clock tree to its loads and shares its tie cells, and the same utilization gives a 2540.16 um core and a 3265.92 um die (see the floorplan notes).
+The unit estimates add up to about 32,000 cells. The first synthesis of the full RTL gave about 95,500 logic cells with two solver lanes, about 81,000 with one lane and about 110,000 with three, and about 14,000 flops. Most of the difference lies in the sixteen-bit multipliers, which this kit maps without a full-adder cell. ``SOLVER_LANES`` stays at 2. One lane would still be about 2.5 times the estimate and would halve the channel count to six, and three lanes would add 15% of cells for an update budget that two lanes already meet with 23% to spare. The planned size is therefore 96,000 logic cells, and the sign-off limits hold the design to it. With that size the core is 2630.88 um and the die 3356.64 um square at 52% utilization (see the floorplan notes), and the outline is frozen with the RTL.
 
 Number formats
 --------------
@@ -107,7 +107,7 @@ A channel's stream is continuous. Each symbol has two samples, phase 0 then phas
 
 The ring slot of a sample is the channel's symbol count, which advances after every phase-1 sample and is not changed by a frame start. A slip that follows a phase-0 sample therefore writes the new frame's first sample into the same slot.
 
-Seven frames form an interleaver block. The block-start flag, sent together with the frame-start flag, marks the first frame of a block. Without a flag, the frame that follows the seventh starts the next block. A channel's deinterleaver is unsynchronized after a datapath reset, after a slip without the block-start flag and after a ring overflow, until it sees a block-start flag, and its soft values are discarded until then. A block is delivered only if its first frame is filtered, so a block that begins with a skipped frame is discarded whole.
+Seven frames form an interleaver block. The block-start flag, sent together with the frame-start flag, marks the first frame of a block. Without a flag, the frame that follows the seventh starts the next block. A channel's deinterleaver is unsynchronized after a datapath reset, after a slip without the block-start flag and after a ring overflow, until it sees a block-start flag, and its soft values are discarded until then. Until the next block-start flag after a datapath reset, a slip without it or a ring overflow, no block start is counted and the latched code is kept. A block is delivered only if its first frame is filtered, so a block that begins with a skipped frame is discarded whole.
 
 ``MOD[ch]`` is latched when the first sample of a block's first frame is written, at a flagged and at a counted block start alike. The latched code selects the slicer of every frame of the block and is sent in the packet headers as written (5 to 7 included). After a datapath reset the latched code is 1 (QPSK) until the first block start.
 
@@ -256,7 +256,7 @@ The filter decides symbol m from the 32 half-symbol samples of symbols m+14 down
 
 Columns 0 to 14 (symbols m+14 down to m) are not yet decided, column 14 is the wanted symbol, and columns 15 to 30 (m-1 down to m-16) are cancelled by the 16 feedback taps.
 
-1. ``A[w][v] = sum over l = 0..14 of H[w][l] * conj(H[v][l])``, plus ``1024 * max(sigma2, 16)`` on the diagonal, exact in units of 2^-24. The floor of 16 (about -30 dB) keeps the system regular after the first update, whose single probe fits the estimate exactly and gives a noise variance of 0. The right-hand side is ``b[w] = 4096 * H[w][14]``. Normalize, factor and solve for x. Because of the floor, M is at least 16384 for this system, so its shift s is at least 1.
+1. ``A[w][v] = sum over l = 0..14 of H[w][l] * conj(H[v][l])``, plus ``1024 * max(sigma2, 16)`` on the diagonal, exact in units of 2^-24. The floor of 16 (about -30 dB) keeps the system regular when the noise variance is small, as after the first update. The right-hand side is ``b[w] = 4096 * H[w][14]``. Normalize, factor and solve for x. Because of the floor, M is at least 16384 for this system, so its shift s is at least 1.
 2. Gain: ``g = sum over w of Re(conj(H[w][14]) * x[w])``. If g <= 0 the channel keeps its old taps and ``STATUS.DESIGN_FAIL`` is set. The estimates h_0 and h_1 and the noise variance are written in every update. A channel that has never had a successful design has no taps.
 3. Unbiased feedforward taps: choose sg so that ``gn = g * 2^sg`` lies in 2^30 to 2^31 - 1 (sg may be negative, and a right shift truncates), ``ginv = udiv16(2^30, gn)``, and ``wu[w] = sat16(rshr(x[w] * ginv, 22 - sg))``.
 4. Stored taps: ``c[w] = conj(wu[w])``, with the negated imaginary part saturated by ``sat16``, and ``f[j] = sat16(rshr(-sum over w of c[w] * H[w][14 + j], 12))`` for j = 1 to 16.
@@ -343,14 +343,14 @@ Each soft value is ``sat(rshr(metric, k), 4)``, a signed 4-bit integer. The hard
 
 Each job rewrites both history words of its channel, with the job's modulation in bits 50 to 48 and zeros in bits 63 to 51. The filter maps a history entry with the modulation of the job that reads it. The entries that a job uses are decisions on the same frame, so this is the modulation they were decided with. A job counts as finished for the scheduler once both words are written, so an update that follows the frame's last job reads a complete history.
 
-The filter reads the next job's ring words and coefficients while it multiplies the current job, so it starts a job every 48 cycles while jobs are ready and the macros grant its reads.
+The filter reads the next job's ring words and coefficients while it multiplies the current job, so it starts a job every 48 cycles while jobs of other channels are ready and the macros grant its reads. A channel's next job starts only when its previous one has finished, at most 69 cycles after that one started.
 
 Deinterleaver
 -------------
 
 A block holds the 224 data symbols of seven frames, row r (frame 0 to 6 of the block) and column c (data symbol 0 to 31). The soft values of slot ``r*32 + c`` are stored at value positions ``q = (r*32 + c) * bits + b`` for bit b. The deinterleaved order reads the block by columns: for c from 0 to 31, for r from 0 to 6, the slot's values in bit order.
 
-Values are always written in arrival order, by rows. When the last data symbol of row 6 has been written, the whole block is read out by columns, and the channel's next soft value is not written until the readout has ended (the filter waits). A value that will not be stored, because its channel is unsynchronized or untrained, does not wait. The readout uses the modulation that the block was written with, which is latched at the block start. A block start that arrives in the middle of a block abandons the partial block, which is never sent, and so does an abandon that comes without a block start. When a readout ends, the lowest channel with a complete block is read out next.
+Values are always written in arrival order, by rows. When the last data symbol of row 6 has been written, the whole block is read out by columns, and the channel's next soft value is not written until the readout has ended (the filter waits). The filter waits with that job's soft values in its output register. The job counts as finished, and the next job waits behind it. A value that will not be stored, because its channel is unsynchronized or untrained, does not wait. The readout uses the modulation that the block was written with, which is latched at the block start. A block start that arrives in the middle of a block abandons the partial block, which is never sent, and so does an abandon that comes without a block start. When a readout ends, the lowest channel with a complete block is read out next.
 
 The readout reads one value a cycle into a packet buffer and writes the packet to the transmit FIFO once the FIFO has 9 free entries, the header first with the packet-start flag. That is about 30 cycles a packet, or 2,500 cycles for a 64QAM block and 30,000 cycles when all 12 channels complete a block together. The probe that follows gives the readout at least 16 symbol periods (96,000 cycles). A reset of the transmit FIFO while a packet is being written abandons the rest of that packet. A packet that has not started waits until the FIFO is released and has room again.
 
@@ -441,7 +441,7 @@ Clocks and resets
 
 After ``rst_n`` rises, the link side leaves reset on the second rising edge of ``clk_link``. A byte sampled by that edge is dropped, and the first byte that can be kept is sampled by the third edge.
 
-The register file is reset by ``rst_n`` alone, so register contents and BIST results survive a datapath or link reset. Each FIFO half is held through its own domain's synchronizer whenever any of the resets above touches either half, so a Gray pointer never jumps. While a FIFO is held, ``link_rx`` drops every byte, and after the release it drops bytes until a header with the frame-start flag. A byte belongs to the hold when the ``clk_link`` edge that samples it at the pins falls in the hold, and a packet that the hold cuts is dropped. The first packet kept after the release is the first complete one with a valid header and the frame-start flag that finds room in the FIFO. The write side of each FIFO shows itself full while held and in the first cycle after the release, so neither writer can pass a word into a half in reset. The deinterleaver abandons the rest of a packet that it was writing into the FIFO, and ``link_tx`` drops ``sd_valid`` and discards FIFO entries until one that starts a packet. In a link reset alone the datapath keeps running, so a readout waits while the transmit FIFO is held and continues with its next packet after the release. A readout that becomes due while the FIFO is held starts after the release.
+The register file is reset by ``rst_n`` alone, so register contents and BIST results survive a datapath or link reset, except the three registers that show datapath state (interface, Registers). Each FIFO half is held through its own domain's synchronizer whenever any of the resets above touches either half, so a Gray pointer never jumps. While a FIFO is held, ``link_rx`` drops every byte, and after the release it drops bytes until a header with the frame-start flag. A byte belongs to the hold when the ``clk_link`` edge that samples it at the pins falls in the hold, and a packet that the hold cuts is dropped. The first packet kept after the release is the first complete one with a valid header and the frame-start flag that finds room in the FIFO. The write side of each FIFO shows itself full while held and in the first cycle after the release, so neither writer can pass a word into a half in reset. The deinterleaver abandons the rest of a packet that it was writing into the FIFO, and ``link_tx`` drops ``sd_valid`` and discards FIFO entries until one that starts a packet. In a link reset alone the datapath keeps running, so a readout waits while the transmit FIFO is held and continues with its next packet after the release. A link reset during a readout loses at most two packets of the block: the one on the link and the next. A readout that becomes due while the FIFO is held starts after the release.
 
 A datapath reset ends every filter and update job and every readout, clears the frame positions, the correlation and training flags and the Doppler state, and leaves the deinterleaver of every channel unsynchronized. The next sample with the frame-start flag restarts the channel. A channel starts to deliver soft values from the first block whose first frame is filtered, which is the earliest block that begins after its first update with a successful design.
 
