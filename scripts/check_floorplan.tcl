@@ -374,6 +374,160 @@ judge [expr {$flow_bottom >= $bottom_level && $flow_top <= $top_level}] routing_
 judge [expr {[llength $high_signals] == 0}] signal_layers \
   "[llength $high_signals] signal pins, wires, vias or guides above [lindex $signal_layers 1] [lrange $high_signals 0 4]"
 
+# SCAN SETTINGS
+# The chains are stitched after global placement, so the scan stage's and the scan check's settings are held
+# to the specification here. Both files are parsed and never sourced, because the stage runs when it is read.
+set scan_chains 8              ;# chain k runs from smp_data[k] to sd_data[k]
+set scan_input smp_data
+set scan_output sd_data
+set scan_balance 5.0           ;# percent of the longest chain
+
+set scan_stage [file join [file dirname [info script]] .. flow scan_stitch.tcl]
+if {[info exists ::env(CHECK_SCAN_STAGE)]} {
+  set scan_stage $::env(CHECK_SCAN_STAGE)
+}
+set scan_check [file join [file dirname [info script]] .. scripts check_scan.tcl]
+if {[info exists ::env(CHECK_SCAN_CHECK)]} {
+  set scan_check $::env(CHECK_SCAN_CHECK)
+}
+
+# A setting counts only when every line that gives it gives the same value.
+proc scan_settings {path} {
+  set settings {}
+  if {![file readable $path]} {
+    return $settings
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach {key pattern} {
+    chain_count {(?n)^\s*set\s+chain_count\s+(\S+)}
+    balance_limit {(?n)^\s*set\s+balance_limit\s+(\S+)}
+    pad {findInst\s+(\w+)\$k\]}
+    pad_pin {\$pad\s+findITerm\s+(\w+)\]}
+    mux {regexp\s+"\(\^\|/\)(\w+)\$k\\\$"}
+  } {
+    set values [lsort -unique [lmap {match value} [regexp -all -inline $pattern $text] {set value}]]
+    if {[llength $values] == 1} {
+      dict set settings $key [lindex $values 0]
+    }
+  }
+  return $settings
+}
+
+proc pad_port {inst} {
+  set pin [$inst findITerm pad]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [llength [[$pin getNet] getBTerms]] != 1} {
+    return ""
+  }
+  return [[lindex [[$pin getNet] getBTerms] 0] getName]
+}
+
+# Ports reached from a net through buffers, inverters and output pads, each with its inversion.
+proc driven_ports {net} {
+  set ports {}
+  set open [list [list $net 0]]
+  set walked {}
+  while {[llength $open]} {
+    set open [lassign $open entry]
+    lassign $entry net inverted
+    foreach bterm [$net getBTerms] {
+      lappend ports [list [$bterm getName] $inverted]
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[$load isOutputSignal] || [dict exists $walked $inst]} {
+        continue
+      }
+      dict set walked $inst 1
+      if {[string match sg13g2_IOPad* $master]} {
+        lappend ports [list [pad_port $inst] $inverted]
+      } elseif {[regexp {^sg13g2_(buf|clkbuf|dlygate\w*|inv)_} $master -> kind]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend open [list [$output getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+          }
+        }
+      }
+    }
+  }
+  return $ports
+}
+
+set instance_names [lmap inst [$block getInsts] {$inst getName}]
+foreach path [list $scan_stage $scan_check] {
+  set file_name [file normalize $path]
+  set settings [scan_settings $path]
+
+  set count [expr {[dict exists $settings chain_count] ? [dict get $settings chain_count] : "not found"}]
+  judge [expr {[string is integer -strict $count] && $count == $scan_chains}] scan_chains \
+    "chain_count $count in $file_name, specified $scan_chains"
+
+  # Chain inputs
+  set last [expr {$scan_chains - 1}]
+  if {[dict exists $settings pad] && [dict exists $settings pad_pin]} {
+    set pad [dict get $settings pad]
+    set pad_pin [dict get $settings pad_pin]
+    set wrong {}
+    for {set k 0} {$k < $scan_chains} {incr k} {
+      set inst [$block findInst $pad$k]
+      if {$inst eq "NULL"} {
+        lappend wrong "no $pad$k"
+        continue
+      }
+      set pin [$inst findITerm $pad_pin]
+      set port [pad_port $inst]
+      set output [expr {$pin ne "NULL" && [$pin isOutputSignal]}]
+      if {!$output || $port ne "$scan_input\[$k\]"} {
+        lappend wrong "$pad$k on [expr {$port eq "" ? "no port" : $port}][expr {$output ? "" : " without an output $pad_pin"}]"
+      }
+    }
+    judge [expr {[llength $wrong] == 0}] scan_inputs \
+      "chain K starts at ${pad}K/$pad_pin in $file_name, specified $scan_input\[K\] for K = 0 to\
+      $last[expr {[llength $wrong] ? ", [llength $wrong] differ: [join [lrange $wrong 0 3] {; }]" : ""}]"
+  } else {
+    judge 0 scan_inputs "no single pad and pin of chain K (findInst NAME\$k, \$pad findITerm PIN) in $file_name"
+  }
+
+  # Chain outputs
+  if {[dict exists $settings mux]} {
+    set mux [dict get $settings mux]
+    set wrong {}
+    for {set k 0} {$k < $scan_chains} {incr k} {
+      set matches [lsearch -all -inline -regexp $instance_names "(^|/)$mux$k\$"]
+      if {[llength $matches] != 1} {
+        lappend wrong "[llength $matches] instances $mux$k"
+        continue
+      }
+      set ports {}
+      foreach pin [[$block findInst [lindex $matches 0]] getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend ports {*}[driven_ports [$pin getNet]]
+        }
+      }
+      if {$ports ne [list [list "$scan_output\[$k\]" 0]]} {
+        set reached [lmap entry $ports {
+          lassign $entry port inverted
+          expr {$inverted ? "$port inverted" : $port eq "" ? "a pad without a port" : $port}
+        }]
+        lappend wrong "$mux$k drives [expr {[llength $reached] ? [join $reached {, }] : "no port"}]"
+      }
+    }
+    judge [expr {[llength $wrong] == 0}] scan_outputs \
+      "chain K ends at ${mux}K in $file_name, specified $scan_output\[K\] for K = 0 to\
+      $last[expr {[llength $wrong] ? ", [llength $wrong] differ: [join [lrange $wrong 0 3] {; }]" : ""}]"
+  } else {
+    judge 0 scan_outputs "no single mux of chain K (regexp \"(^|/)NAME\$k\\\$\") in $file_name"
+  }
+}
+
+set file_name [file normalize $scan_check]
+set settings [scan_settings $scan_check]
+set limit [expr {[dict exists $settings balance_limit] ? [dict get $settings balance_limit] : "not found"}]
+judge [expr {[string is double -strict $limit] && $limit >= 0 && $limit <= $scan_balance}] scan_balance \
+  "balance_limit $limit in $file_name, specified $scan_balance%"
+
 if {$failures > 0} {
   puts "FLOORPLAN FAIL: $failures items on [file tail $::env(CHECK_ODB)]"
   exit 1
