@@ -406,6 +406,7 @@ proc scan_settings {path} {
     pad {findInst\s+(\w+)\$k\]}
     pad_pin {\$pad\s+findITerm\s+(\w+)\]}
     mux {regexp\s+"\(\^\|/\)(\w+)\$k\\\$"}
+    mux_pin {\$(?:mux|scan_out\(\$k\))\s+findITerm\s+(\w+)\]}
   } {
     set values [lsort -unique [lmap {match value} [regexp -all -inline $pattern $text] {set value}]]
     if {[llength $values] == 1} {
@@ -491,8 +492,9 @@ foreach path [list $scan_stage $scan_check] {
   }
 
   # Chain outputs
-  if {[dict exists $settings mux]} {
+  if {[dict exists $settings mux] && [dict exists $settings mux_pin]} {
     set mux [dict get $settings mux]
+    set mux_pin [dict get $settings mux_pin]
     set wrong {}
     for {set k 0} {$k < $scan_chains} {incr k} {
       set matches [lsearch -all -inline -regexp $instance_names "(^|/)$mux$k\$"]
@@ -500,8 +502,13 @@ foreach path [list $scan_stage $scan_check] {
         lappend wrong "[llength $matches] instances $mux$k"
         continue
       }
+      set inst [$block findInst [lindex $matches 0]]
+      set pin [$inst findITerm $mux_pin]
+      if {$pin eq "NULL" || [$pin isOutputSignal]} {
+        lappend wrong "$mux$k without an input $mux_pin"
+      }
       set ports {}
-      foreach pin [[$block findInst [lindex $matches 0]] getITerms] {
+      foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
           lappend ports {*}[driven_ports [$pin getNet]]
         }
@@ -515,10 +522,10 @@ foreach path [list $scan_stage $scan_check] {
       }
     }
     judge [expr {[llength $wrong] == 0}] scan_outputs \
-      "chain K ends at ${mux}K in $file_name, specified $scan_output\[K\] for K = 0 to\
+      "chain K ends at ${mux}K/$mux_pin in $file_name, specified $scan_output\[K\] for K = 0 to\
       $last[expr {[llength $wrong] ? ", [llength $wrong] differ: [join [lrange $wrong 0 3] {; }]" : ""}]"
   } else {
-    judge 0 scan_outputs "no single mux of chain K (regexp \"(^|/)NAME\$k\\\$\") in $file_name"
+    judge 0 scan_outputs "no single mux and pin of chain K (regexp \"(^|/)NAME\$k\\\$\", findITerm PIN) in $file_name"
   }
 }
 
