@@ -497,7 +497,8 @@ foreach path [list $scan_stage $scan_check] {
     set mux_pin [dict get $settings mux_pin]
     set wrong {}
     for {set k 0} {$k < $scan_chains} {incr k} {
-      set matches [lsearch -all -inline -regexp $instance_names "(^|/)$mux$k\$"]
+      set matches [concat [lsearch -all -inline -exact $instance_names $mux$k] \
+        [lsearch -all -inline -glob $instance_names */$mux$k]]
       if {[llength $matches] != 1} {
         lappend wrong "[llength $matches] instances $mux$k"
         continue
