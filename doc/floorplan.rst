@@ -446,5 +446,6 @@ Floorplan check
 - The keep-out holds no instance, no row and no Metal1 to Metal5 shape of any net, and has the placement blockage and the five routing obstructions over it.
 - All nine macros are fixed, flush with their column's core edge and stacked in the planned order with room for a band. The east column ends below the keep-out, every signal pin lies on the north edge, and no macro is within another's halo.
 - The flow routes signals within Metal1 to Metal5, and no signal pin or wire lies above Metal5.
+- The scan stage (``flow/scan_stitch.tcl``) and the scan check (``scripts/check_scan.tcl``) set eight chains, chain K from the pad of ``smp_data[K]`` to the scan mux that drives ``sd_data[K]``, and the scan check holds the chains within 5% of each other. The chains themselves are stitched after global placement, so the scan check judges them on the final database.
 
 It was run on copies of the placed and of the globally placed database with ``u_ring1`` moved 50 um east, and it failed on that macro both times (``FAIL macro_flush``).
