@@ -581,6 +581,7 @@ class Frame:
         self.running = False
         self.cut = False
         self.update = "none"
+        self.protected = False
 
     def filter_work(self):
         return not self.cut and self.skip is not True and self.next_m < DATA_SYMBOLS
@@ -849,6 +850,11 @@ class Chip:
         if self.datapath_held:
             return
         st = self.channels[channel]
+
+        # Every sample is ignored, frame starts too, while an overflow protects the probe of the oldest update,
+        # because the next write would land in the probe's first slot.
+        if st.frames and st.frames[0].protected:
+            return
         if not st.aligned:
             if not frame_start:
                 return
@@ -920,7 +926,10 @@ class Chip:
         self.status |= STATUS_RING_OVERFLOW
         self.events.append((self.now, "ring overflow", channel))
         for frame in st.frames:
-            if frame.update in ("queued", "running", "done"):
+            if frame.update in ("queued", "running"):
+                frame.protected = True
+                continue
+            if frame.update == "done":
                 continue
             self._cut(frame)
         if st.block is not None:
