@@ -829,8 +829,9 @@ def case_reset_spi():
 def case_overflow():
     period = 28000
     case = Case("overflow", "ring overflow on channel 2 by a three-frame burst at the full link rate, a receive "
-                            "FIFO overflow on channel 3 while clk_core is stopped, and a block on each afterwards",
-                seed=19, overflow=True)
+                            "FIFO overflow on channel 3 while clk_core is stopped, a block on each afterwards, and a "
+                            "ring overflow on channel 8 that keeps the probe of its queued update", seed=19,
+                overflow=True)
     txs = {2: case.transmitter(2, **CHANNEL_SET[0]), 3: case.transmitter(3, **CHANNEL_SET[2])}
     setup_modulations(case, {2: 1, 3: 3})
     plan2 = training(txs[2])
@@ -871,11 +872,65 @@ def case_overflow():
     case.expect_blocks(2)
     case.expect_blocks(3)
     case.settle_slow()
-    case.final_reads([2, 3])
+
+    # Protected probe. Channels 9 to 11 end their aligned frames first, so the update of channel 8 is fourth in the
+    # queue, behind at least 12,000 cycles of updates. Channel 8 then sends 150 symbols at the full link rate, 3,450
+    # cycles. Its ring overflows at symbol 112 after its frame end, and the frame start at symbol 144 would be written
+    # into the first probe slot of the update that still waits. The chip must ignore it, and the noise variance read
+    # afterwards shows which probe the update used. A last frame shows that the channel restarts after the update.
+    probe_channel, others = 8, (9, 10, 11)
+    plans = {}
+    for k, ch in enumerate(others + (probe_channel,)):
+        tx, frames = quick_channel(case, ch, **CHANNEL_SET[k])
+        frames.append(tx.add_frame(1))
+        plans[ch] = frames
+    case.training_burst(plans, case.link + 100)
+    case.flush()
+    case.settle_slow()
+    start = case.link + 100
+    for ch in plans:
+        case.schedule(ch, plans[ch][-1:], start, period // 2, last=LAST_JOB_SAMPLES)
+    case.flush()
+    time = case.link + 20
+    for ch in others:
+        time = case.burst(ch, plans[ch][-1:], time, first=LAST_JOB_SAMPLES)
+    tx = case.transmitters[probe_channel]
+    following = [tx.add_frame(1) for _ in range(4)]
+    case.burst(probe_channel, plans[probe_channel][-1:] + following, time, first=LAST_JOB_SAMPLES, last=12)
+    case.flush()
+
+    # The update may start only after the rest of the burst of 150 symbols, even in the fastest timing.
+    rest = (3 * pm.FRAME_SYMBOLS + 6 - pm.RING_LIMIT) * 2 * 5 * pm.CORE_PER_LINK
+    margin = protected_probe_margin(case, probe_channel)
+    if margin <= rest:
+        raise CaseError("%s: the update of channel %d may start %d cycles after its ring overflow, before the frame "
+                        "start that would overwrite its probe" % (case.name, probe_channel, margin))
+    case.settle_slow()
+    case.read(pm.REG_RING_OVF)
+    case.read(pm.REG_NOISE_VAR + probe_channel)
+    case.burst(probe_channel, [tx.add_frame(1)], case.link + 100)
+    case.flush()
+    case.settle_slow()
+
+    case.final_reads([2, 3, probe_channel] + list(others))
     case.end()
     case.notes.append("the burst sends 288 samples at one per 5 link cycles; the backlog reaches 112 symbols "
                       "before the pending update can end in either timing")
+    case.notes.append("channel %d: its update starts %d cycles after its ring overflow in the fastest timing, and "
+                      "the rest of its burst takes %d" % (probe_channel, margin, rest))
     return case
+
+
+def protected_probe_margin(case, ch):
+    """Core cycles from the last ring overflow of channel ch to the start of its next update, in the fastest timing."""
+    timing = pm.fast_timing(case.lanes)
+    run = pm.run_stimulus(case.commands + [("i", 1000000), ("end",)], timing, case.lanes)
+    overflows = [event[0] for event in run.chip.events if event[1] == "ring overflow" and event[2] == ch]
+    if not overflows:
+        raise CaseError("%s: no ring overflow on channel %d" % (case.name, ch))
+    starts = [event[0] - timing.update for event in run.chip.events
+              if event[1] == "update" and event[2] == ch and event[0] > overflows[-1]]
+    return starts[0] - overflows[-1] if starts else 0
 
 
 def case_bist_traffic():
