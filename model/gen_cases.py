@@ -935,18 +935,27 @@ def protected_probe_margin(case, ch):
 
 def case_bist_traffic():
     period = 28000
-    case = Case("bist_traffic", "traffic on channels 4 and 9, a BIST pass in mid-traffic, then traffic that "
-                                "restarts from reset with a block on each", seed=20)
+    block_period = 16000
+    case = Case("bist_traffic", "a 64QAM block on channel 9 and traffic on channel 4, a BIST pass during the readout "
+                                "of channel 9 and a frame of channel 4, then traffic that restarts from reset with a "
+                                "block on each", seed=20)
     channels = (4, 9)
     mods = {4: 3, 9: 4}
     txs = {ch: case.transmitter(ch, **CHANNEL_SET[k + 1]) for k, ch in enumerate(channels)}
     setup_modulations(case, mods)
     case.write(pm.REG_FF_TABLE + 3, 0xFC00)
+
+    # The pass starts in the middle of the readout of channel 9, on a packet, and cuts the frame of channel 4 that
+    # runs beside the last frame of the block.
+    plans = {4: training(txs[4]) + [txs[4].add_frame(mods[4], block_flag=True)],
+             9: training(txs[9]) + block_frames(txs[9], mods[9])}
+    case.expect_blocks(9)
     start = case.link + 100
-    plans = {ch: training(txs[ch]) + [txs[ch].add_frame(mods[ch], block_flag=True)] for ch in channels}
-    for ch in channels:
-        case.schedule(ch, plans[ch], start, period, last=30)
+    case.schedule(9, plans[9], start, block_period, last=LAST_JOB_SAMPLES)
+    case.schedule(4, plans[4], start + link_cycles(block_period) * (len(plans[9]) - len(plans[4])), block_period,
+                  last=30)
     case.flush()
+    case.idle_until(readout_reset_time(case, 9, 0))
     case.bist()
     for s in range(20):
         case.packet(4, plans[4][-1], 30 + s, 3, noise=False)

@@ -65,6 +65,7 @@ module pipirima_tb;
   string   test_name;
   string   case_path;
   int      errors = 0;
+  string   first_error = "";
   int      max_errors = 10;
   bit      verbose = 1'b0;
   bit      finished = 1'b0;
@@ -95,6 +96,8 @@ module pipirima_tb;
     if (finished)
       return;
     errors++;
+    if (errors == 1)
+      first_error = $sformatf("at %0.1f ns: %s", $realtime, message);
     $display("ERROR at %0.1f ns: %s", $realtime, message);
   endfunction
 
@@ -117,7 +120,7 @@ module pipirima_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in test=%s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in test=%s, the first %s", errors, test_name, first_error);
     $finish;
   endtask
 
@@ -415,6 +418,19 @@ module pipirima_tb;
     if (monitor_on && !test_mode)
       monitor_cycle();
 
+  // LINK OUTPUT TIMING
+  // The link is system-synchronous, so sd_valid and sd_data may change only in the time step of a rising edge of
+  // clk_link, after it. rst_n alone may clear them at another time.
+  realtime link_edge_time = -1.0;
+
+  always @(posedge clk_link)
+    link_edge_time = $realtime;
+
+  always @(sd_valid or sd_data)
+    if (monitor_on && rst_n === 1'b1 && !test_mode && $realtime != link_edge_time)
+      fail($sformatf("link output timing: sd_valid %b sd_data %h changed %0.3f ns after the rising edge of clk_link",
+                     sd_valid, sd_data, $realtime - link_edge_time));
+
   function automatic void check_outputs_complete();
     for (int ch = 0; ch < 12; ch++) begin
       int segment;
@@ -436,8 +452,9 @@ module pipirima_tb;
   // Mode 0: the host changes spi_mosi 10 ns after a falling edge and samples spi_miso just before a rising edge.
   realtime    spi_free_time = 0.0;
 
-  // A write that asserts a reset holds its last rising edge of spi_sck until an output packet starts, so that the
-  // reset falls while a packet is on the pins and the rest of it in the transmit FIFO.
+  // A write that asserts a reset holds its last rising edge of spi_sck until an output packet starts, and a script's
+  // BIST pass waits in the same way, so that the reset falls while a packet is on the pins and the rest of it in
+  // the transmit FIFO.
   task automatic wait_for_packet();
     realtime limit;
     limit = $realtime + 2000.0;
@@ -446,7 +463,7 @@ module pipirima_tb;
     while (sd_valid !== 1'b1 && $realtime < limit)
       @(negedge clk_link);
     if (verbose)
-      $display("reset write %0.1f ns: %s", $realtime, sd_valid === 1'b1 ? "packet on the pins" : "no packet");
+      $display("reset %0.1f ns: %s", $realtime, sd_valid === 1'b1 ? "packet on the pins" : "no packet");
   endtask
 
   task automatic spi_transfer(int bits, logic [31:0] out_word, int edges, bit on_packet,
@@ -766,6 +783,7 @@ module pipirima_tb;
         "bist": begin
           link_release();
           open_bist_window = open_window();
+          wait_for_packet();
           bist_start_time = $realtime;
           pulse_bist_start();
         end
