@@ -8,16 +8,21 @@ include flow/flow.mk
 
 SIGNOFF = signoff run signoff/pipirima.toml
 
-.PHONY: all check bench early floorplan-check signoff
+.PHONY: all check bench early floorplan-check reset-crossing signoff
 
 all: gds handoff
 
 # CHECKS THAT CI RUNS
-check: bench global-place early floorplan-check
+check: bench global-place early floorplan-check reset-crossing
 
 # Mutants rerun every bench run for each of 50 mutants, so they take the most time: give them six cores.
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/bench
+
+# DP_RESET pulses in mid-traffic with link_rx's FIFO reset 1 ns behind the FIFO's write side, at phases swept
+# over one clk_link period. An overflow reported with no packet dropped on a full FIFO fails it.
+reset-crossing:
+	tests/reset_crossing/run.sh
 
 EARLY_OUT ?= build/signoff/early
 early: global-place
