@@ -89,7 +89,7 @@ Ports
 Link timing
 -----------
 
-The link is system-synchronous and counts from the ``clk_link`` pin. Inputs are valid from 10 ns to 22 ns after a rising edge, so the chip samples them with an input delay of 2 ns minimum and 10 ns maximum. Outputs change at most 12 ns after the rising edge at the pin into a 10 pF load, which leaves the board 8 ns.
+The link is system-synchronous and counts from the ``clk_link`` pin. Inputs are valid from 10 ns to 22 ns after a rising edge, so the chip samples them with an input delay of 2 ns minimum and 10 ns maximum. Outputs change at most 12 ns after the rising edge at the pin into a 10 pF load, which leaves the board 8 ns. This holds also when a datapath reset, a link reset or a BIST pass cuts an output packet. Only ``rst_n`` clears ``sd_valid`` and ``sd_data`` at once.
 
 Sample packets
 ~~~~~~~~~~~~~~
@@ -280,7 +280,7 @@ Requests that meet
      - they are read out one after the other, lower channel first. When a readout ends, the lowest channel with a complete block is read out next
    * - SPI transfer cut short by ``spi_cs_n``
      - nothing is written; a read returns whatever bits were shifted
-   * - receive FIFO overflow in the few link cycles before ``CONTROL.LINK_RESET`` is set or a BIST pass starts
-     - the overflow may go unreported, because the link reset clears the request before the core sees it
+   * - receive FIFO overflow in the few link cycles before a datapath reset, a link reset or a BIST pass
+     - ``STATUS.RX_OVERFLOW`` is set, because only ``rst_n`` clears the overflow request on its way to the core
    * - ``DP_RESET`` or ``LINK_RESET`` set in mid-traffic
      - see the specification, Clocks and resets; packets cut by the reset are lost, and the next packet on each side starts cleanly

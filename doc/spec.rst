@@ -306,7 +306,7 @@ Each channel's work is one ordered sequence: the filter jobs of a frame's 32 dat
 
 The filter takes ready filter jobs in round-robin order over the channels. Updates wait in a queue of channel numbers, oldest first, and the solver runs one at a time. A channel's filter jobs therefore always use the taps of its latest update.
 
-The ring holds 128 symbols a channel, which covers the 16-symbol window and the backlog of 25 symbols when all 12 updates queue at once. The backlog of a channel is the number of symbols written after the oldest position that it still needs. That position is data symbol m of its oldest unfinished filter job, or, when its oldest unfinished work is an update, the end of that update's frame (symbol 48), which protects the probe. A frame that is not known to be skipped counts with its filter jobs. When the backlog reaches 112 after a symbol is written, the channel drops its unfinished filter jobs together with the updates of their frames, abandons its partial block, ignores its samples until the next frame-start flag and sets its bit in ``RING_OVF``. An update that is queued or running, whose filter jobs have all finished, still runs.
+The ring holds 128 symbols a channel, which covers the 16-symbol window and the backlog of 25 symbols when all 12 updates queue at once. The backlog of a channel is the number of symbols written after the oldest position that it still needs. That position is data symbol m of its oldest unfinished filter job, or, when its oldest unfinished work is an update, the end of that update's frame (symbol 48), which protects the probe. A frame that is not known to be skipped counts with its filter jobs. When the backlog reaches 112 after a symbol is written, the channel drops its unfinished filter jobs together with the updates of their frames, abandons its partial block, ignores its samples until the next frame-start flag and sets its bit in ``RING_OVF``. An update that is queued or running, whose filter jobs have all finished, still runs. Until it has finished, the channel ignores frame-start flags too, so no sample is written over its probe.
 
 Filter and slicer
 -----------------
@@ -430,10 +430,10 @@ Clocks and resets
      - datapath (scheduler, correlation unit, solver, filter, deinterleaver) and both FIFOs
      - when the bit is cleared
    * - ``CONTROL.LINK_RESET``
-     - ``link_rx``, ``link_tx`` and both FIFOs
-     - when the bit is cleared, through the link reset synchronizer
+     - ``link_rx`` (except its overflow request), ``link_tx`` and both FIFOs
+     - when the bit is cleared
    * - BIST pass
-     - datapath, link domain and both FIFOs
+     - datapath, link domain (except the overflow request) and both FIFOs
      - at the end of the pass
    * - ``spi_cs_n`` high
      - the SPI slave (asynchronous clear, blocked in ``test_mode``)
@@ -441,7 +441,7 @@ Clocks and resets
 
 After ``rst_n`` rises, the link side leaves reset on the second rising edge of ``clk_link``. A byte sampled by that edge is dropped, and the first byte that can be kept is sampled by the third edge.
 
-The register file is reset by ``rst_n`` alone, so register contents and BIST results survive a datapath or link reset, except the three registers that show datapath state (interface, Registers). Each FIFO half is held through its own domain's synchronizer whenever any of the resets above touches either half, so a Gray pointer never jumps. While a FIFO is held, ``link_rx`` drops every byte, and after the release it drops bytes until a header with the frame-start flag. A byte belongs to the hold when the ``clk_link`` edge that samples it at the pins falls in the hold, and a packet that the hold cuts is dropped. The first packet kept after the release is the first complete one with a valid header and the frame-start flag that finds room in the FIFO. The write side of each FIFO shows itself full while held and in the first cycle after the release, so neither writer can pass a word into a half in reset. The deinterleaver abandons the rest of a packet that it was writing into the FIFO, and ``link_tx`` drops ``sd_valid`` and discards FIFO entries until one that starts a packet. In a link reset alone the datapath keeps running, so a readout waits while the transmit FIFO is held and continues with its next packet after the release. A link reset during a readout loses at most two packets of the block: the one on the link and the next. A readout that becomes due while the FIFO is held starts after the release.
+The register file is reset by ``rst_n`` alone, so register contents and BIST results survive a datapath or link reset, except the three registers that show datapath state (interface, Registers). Each FIFO half is held whenever any of the resets above touches either half. A datapath reset, a link reset or a BIST pass reaches the link domain through a two-flop synchronizer, so ``link_rx``, ``link_tx`` and the FIFOs' link halves enter and leave the hold on ``clk_link`` edges, two or three edges after the core. The core halves enter reset only when the core sees the link halves held, and until then the core side neither reads nor writes the FIFOs. Both halves leave the hold with empty pointers, the core half first, so no half runs against a pointer that the other has just cleared. ``clk_link`` must run during a hold. Without it the link halves are not held, the core halves are not reset, and the FIFOs keep their contents. While a FIFO is held, ``link_rx`` drops every byte, and after the release it drops bytes until a header with the frame-start flag. A byte belongs to the hold when the ``clk_link`` edge that samples it at the pins falls in the hold, and a packet that the hold cuts is dropped. The first packet kept after the release is the first complete one with a valid header and the frame-start flag that finds room in the FIFO. The write side of each FIFO shows itself full while held and in the first cycle after the release, so neither writer can pass a word into a half in reset. The deinterleaver abandons the rest of a packet that it was writing into the FIFO, and ``link_tx`` drops ``sd_valid`` and ``sd_data`` on a ``clk_link`` edge and then discards FIFO entries until one that starts a packet. In a link reset alone the datapath keeps running, so a readout waits while the transmit FIFO is held and continues with its next packet after the release. A link reset during a readout loses at most two packets of the block: the one on the link and the next. A readout that becomes due while the FIFO is held starts after the release.
 
 A datapath reset ends every filter and update job and every readout, clears the frame positions, the correlation and training flags and the Doppler state, and leaves the deinterleaver of every channel unsynchronized. The next sample with the frame-start flag restarts the channel. A channel starts to deliver soft values from the first block whose first frame is filtered, which is the earliest block that begins after its first update with a successful design.
 
@@ -456,7 +456,8 @@ Crossings
 - SPI to core: the address-complete and data-complete flags are levels that ``spi_cs_n`` clears. They pass through ``sync_bit`` into the core, and the address and data that they qualify are held until ``spi_cs_n`` rises.
 - Core to SPI: the read-ready flag passes through ``sync_bit`` clocked by ``spi_sck`` during the turnaround byte, and qualifies the held read data. The slave loads the data at the 16th rising edge, so the flag must rise before the 14th. The core raises it about five core cycles after the 8th edge.
 - ``bist_start`` passes through ``sync_bit`` into the core. ``test_mode`` and ``scan_en`` are static in functional operation.
-- A receive FIFO overflow reaches the core as a request level, which ``link_rx`` holds until the core's acknowledge level comes back through ``sync_bit``. ``csr`` sets ``STATUS.RX_OVERFLOW`` on the rising edge of the synchronized request. Drops during the handshake raise the request again afterwards, so no overflow is lost, even while ``clk_core`` stands still.
+- A receive FIFO overflow reaches the core as a request level, which ``link_rx`` holds until the core's acknowledge level comes back through ``sync_bit``. ``csr`` sets ``STATUS.RX_OVERFLOW`` on the rising edge of the synchronized request. Drops during the handshake raise the request again afterwards, so no overflow is lost, even while ``clk_core`` stands still. Only ``rst_n`` clears the request.
+- The FIFO hold passes through ``sync_bit`` into the link domain, and the link halves' held state passes back through ``sync_bit`` into the core.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~

@@ -16,6 +16,8 @@ module clk_rst (
   output logic link_rst_n,
   output logic fifo_core_rst_n,
   output logic fifo_link_rst_n,
+  output logic fifo_hold,
+  output logic link_clear,
   output logic spi_clr_n
 );
 
@@ -44,24 +46,30 @@ module clk_rst (
 
   // REGISTER AND BIST HOLDS
   // The holds come from core flops, so each reset net of the core domain is driven by one flop.
+  // The core half of the FIFOs enters reset only once the link half is held, and until then fifo_hold
+  // keeps the core side from reading or writing them. So neither half runs against a pointer that the
+  // other has just cleared.
+  logic fifo_request;
   logic dp_run;
   logic fifo_core_run;
-  logic link_hold;
   logic fifo_link_hold;
+  logic link_half_held;
+
+  assign fifo_request = dp_reset || link_reset || bist_busy;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dp_run <= 1'b0;
       fifo_core_run <= 1'b0;
-      link_hold <= 1'b0;
       fifo_link_hold <= 1'b0;
     end else begin
       dp_run <= !(dp_reset || bist_busy);
-      fifo_core_run <= !(dp_reset || link_reset || bist_busy);
-      link_hold <= link_reset || bist_busy;
-      fifo_link_hold <= dp_reset || link_reset || bist_busy;
+      fifo_core_run <= !(fifo_request && link_half_held);
+      fifo_link_hold <= fifo_request;
     end
   end
+
+  assign fifo_hold = fifo_link_hold;
 
   // CORE DOMAIN RESETS
   // In test_mode every reset follows the rst_n pin, so scan never resets flops from its own chains.
@@ -69,25 +77,43 @@ module clk_rst (
   assign fifo_core_rst_n = test_mode ? core_rst_n : fifo_core_run;
 
   // LINK DOMAIN RESETS
-  // A hold asserts the link reset at once and releases it through the synchronizer of the link clock.
-  logic link_arst_n;
-  logic fifo_link_arst_n;
-
-  assign link_arst_n = rst_n && (test_mode || !link_hold);
-  assign fifo_link_arst_n = rst_n && (test_mode || !fifo_link_hold);
+  // rst_n alone clears the link domain asynchronously. The register and BIST holds reach it through a
+  // two-flop synchronizer and take effect on clk_link edges, so link_tx is cleared, the FIFO's link half
+  // is reset and the link outputs change in step with clk_link.
+  logic fifo_hold_at_link;
+  logic fifo_link_held;
 
   reset_sync u_link_reset_sync (
     .clk(link_clk),
-    .arst_n(link_arst_n),
+    .arst_n(rst_n),
     .test_mode(test_mode),
     .rst_n_out(link_rst_n)
   );
 
-  reset_sync u_fifo_link_reset_sync (
+  sync_bit u_fifo_hold_sync (
     .clk(link_clk),
-    .arst_n(fifo_link_arst_n),
-    .test_mode(test_mode),
-    .rst_n_out(fifo_link_rst_n)
+    .rst_n(link_rst_n),
+    .d(fifo_link_hold),
+    .q(fifo_hold_at_link)
+  );
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      fifo_link_held <= 1'b0;
+    end else begin
+      fifo_link_held <= fifo_hold_at_link;
+    end
+  end
+
+  assign fifo_link_rst_n = test_mode ? link_rst_n : (link_rst_n && !fifo_link_held);
+  assign link_clear = fifo_hold_at_link;
+
+  // LINK HALF STATE BACK IN THE CORE
+  sync_bit u_link_held_sync (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .d(fifo_link_held),
+    .q(link_half_held)
   );
 
   // SPI CLEAR

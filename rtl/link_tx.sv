@@ -2,6 +2,7 @@
 module link_tx (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       clear,          // register or BIST hold, synchronized to clk
   input  logic       fifo_rd_empty,
   input  logic [4:0] fifo_rd_count,
   input  logic [8:0] fifo_rd_data,   // packet start, byte
@@ -13,7 +14,8 @@ module link_tx (
   // PACKET FRAMING
   // Between packets a head entry without the packet-start bit is dropped, so that after a reset
   // the output starts again on a header. A packet starts only when all nine bytes are in the FIFO,
-  // and the cycle after its last byte always has sd_valid low.
+  // and the cycle after its last byte always has sd_valid low. A hold clears the outputs on a clock
+  // edge, because the receiver samples them with its own copy of the link clock.
   logic [3:0] bytes_left;
   logic       discard;
   logic       start;
@@ -26,6 +28,10 @@ module link_tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sd_valid <= 1'b0;
+      sd_data <= '0;
+      bytes_left <= '0;
+    end else if (clear) begin
       sd_valid <= 1'b0;
       sd_data <= '0;
       bytes_left <= '0;

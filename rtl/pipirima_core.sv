@@ -32,6 +32,8 @@ module pipirima_core #(
   logic link_rst_n;
   logic fifo_core_rst_n;
   logic fifo_link_rst_n;
+  logic fifo_hold;
+  logic link_clear;
   logic spi_clr_n;
   logic dp_reset;
   logic link_reset;
@@ -54,6 +56,8 @@ module pipirima_core #(
     .link_rst_n(link_rst_n),
     .fifo_core_rst_n(fifo_core_rst_n),
     .fifo_link_rst_n(fifo_link_rst_n),
+    .fifo_hold(fifo_hold),
+    .link_clear(link_clear),
     .spi_clr_n(spi_clr_n)
   );
 
@@ -66,6 +70,7 @@ module pipirima_core #(
   logic        rxf_rd;
   logic [37:0] rxf_rdata;
   logic        rxf_empty;
+  logic        rxf_empty_core;   // empty as the scheduler sees it, also while the FIFO is held
   logic [3:0]  rxf_free_unused;   // link_rx stops on full alone
   logic [3:0]  rxf_count_unused;  // the scheduler reads one word at a time
 
@@ -104,9 +109,17 @@ module pipirima_core #(
     .rd_count(rxf_count_unused)
   );
 
+  // A held FIFO shows itself empty to the scheduler until its core half is reset.
+  assign rxf_empty_core = rxf_empty || fifo_hold;
+
   // TRANSMIT PATH
-  // link_tx has no reset of its own for the FIFO, so the FIFO's link-side reset also clears it.
+  // A held FIFO shows itself full to the deinterleaver and takes no write until its core half is reset.
+  // link_tx is cleared by the synchronized hold and by rst_n, so sd_valid and sd_data change only
+  // on clk_link edges except at a chip reset.
   logic       txf_wr;
+  logic       txf_push;
+  logic       txf_full_core;
+  logic [4:0] txf_free_core;
   logic [8:0] txf_wdata;
   logic       txf_full;
   logic [4:0] txf_free;
@@ -123,7 +136,7 @@ module pipirima_core #(
     .scan_en(scan_en),
     .wr_clk(clk_core),
     .wr_rst_n(fifo_core_rst_n),
-    .wr_en(txf_wr),
+    .wr_en(txf_push),
     .wr_data(txf_wdata),
     .wr_full(txf_full),
     .wr_free(txf_free),
@@ -135,9 +148,14 @@ module pipirima_core #(
     .rd_count(txf_count)
   );
 
+  assign txf_push = txf_wr && !fifo_hold;
+  assign txf_full_core = txf_full || fifo_hold;
+  assign txf_free_core = fifo_hold ? 5'd0 : txf_free;
+
   link_tx u_link_tx (
     .clk(link_clk),
-    .rst_n(fifo_link_rst_n),
+    .rst_n(link_rst_n),
+    .clear(link_clear),
     .fifo_rd_empty(txf_empty),
     .fifo_rd_count(txf_count),
     .fifo_rd_data(txf_rdata),
@@ -300,7 +318,7 @@ module pipirima_core #(
     .clk(clk_core),
     .rst_n(dp_rst_n),
     .scan_en(scan_en),
-    .rx_empty(rxf_empty),
+    .rx_empty(rxf_empty_core),
     .rx_data(rxf_rdata),
     .rx_rd(rxf_rd),
     .ringw0_req(ring_req[0][2]),
@@ -550,8 +568,8 @@ module pipirima_core #(
     .dint1_rdata(dint_rdata[1]),
     .txf_wr(txf_wr),
     .txf_wdata(txf_wdata),
-    .txf_full(txf_full),
-    .txf_free(txf_free),
+    .txf_full(txf_full_core),
+    .txf_free(txf_free_core),
     .txf_rst_n_core(fifo_core_rst_n)
   );
 

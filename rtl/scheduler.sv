@@ -256,7 +256,9 @@ module scheduler (
 
   assign sample_frame = rx_data[33];
   assign sample_block = rx_data[32];
-  assign sample_keep = (ev_ch < 4'd12) && (cur.aligned || sample_frame);
+  // While an overflow protects the probe of an unfinished update, every sample is ignored, frame
+  // starts too, because the next write would land in the probe's first slot.
+  assign sample_keep = (ev_ch < 4'd12) && !(cur.head_valid && cur.head_overflow) && (cur.aligned || sample_frame);
   assign rx_full = (cur.position == 7'd96);
   assign rx_kind = (cur.rx_row == ROW_NONE) ? KIND_NONE : (cur.rx_row == 3'd0) ? KIND_BLOCK : KIND_CONTINUE;
   assign sample_slip = cur.aligned && sample_frame && !rx_full;
@@ -348,9 +350,9 @@ module scheduler (
               backlog_check = 1'b1;
             end
           end
-          // The slot count wraps at 128, but the backlog of a head whose update
-          // is still pending keeps growing past it, so it is remembered.
-          overflow = backlog_check && (backlog >= 7'd112 || nxt.head_overflow);
+          // A head whose update is still pending is kept and marked, and the
+          // channel then ignores its samples until that update is done.
+          overflow = backlog_check && (backlog >= 7'd112);
           if (overflow) begin
             if (nxt.head_update == UPDATE_NONE) begin
               drop = 1'b1;

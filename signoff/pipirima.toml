@@ -100,10 +100,15 @@ from = ["bist_start"]
 reason = "An asynchronous pin, synchronized into clk_core before its edge starts a BIST pass."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_clk_rst.fifo_link_hold", "u_core/u_clk_rst.fifo_link_held"]
+reason = "The FIFO hold enters the link domain through a two-flop synchronizer and is applied there by a flop on a clk_link edge. The link halves' held state returns to the core through another two-flop synchronizer before the core halves are reset."
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core/u_clk_rst.link_hold", "u_core/u_clk_rst.fifo_link_hold"]
+from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "rst_n reaches the core and link reset synchronizers. The core flops that hold the link domain and the link side of the FIFOs assert those resets through the link synchronizers' asynchronous reset, and release them through their two flops."
+reason = "rst_n reaches the core and link reset synchronizers, which assert at once and release through their two flops."
 
 [[crossing]]
 scheme = "other"
