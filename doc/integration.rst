@@ -79,7 +79,7 @@ Start-up
 Resets in operation
 -------------------
 
-``CONTROL.DP_RESET`` restarts the datapath and ``CONTROL.LINK_RESET`` the link, each alone. Register contents survive both, except ``DOPPLER_INDEX``, ``DOPPLER_AVG`` and ``NOISE_VAR``, which read 0 after a datapath reset. ``clk_link`` must run while either bit is set, and the link outputs then change only on its edges. After either, the host resends the block-start flag on each channel. Packets cut by a reset are lost, and the next packet on each side starts with a clean header.
+``CONTROL.DP_RESET`` restarts the datapath and ``CONTROL.LINK_RESET`` the link, each alone. Register contents survive both, except ``DOPPLER_INDEX``, ``DOPPLER_AVG`` and ``NOISE_VAR``, which read 0 after a datapath reset. The link outputs then change only on ``clk_link`` edges. If ``clk_link`` is stopped, the FIFOs are emptied when it runs again, and until then no sample is taken and no packet is written. After either, the host resends the block-start flag on each channel. Packets cut by a reset are lost, and the next packet on each side starts with a clean header.
 
 Keep-out for the temperature sensor
 -----------------------------------

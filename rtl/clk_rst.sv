@@ -46,9 +46,10 @@ module clk_rst (
 
   // REGISTER AND BIST HOLDS
   // The holds come from core flops, so each reset net of the core domain is driven by one flop.
-  // The core half of the FIFOs enters reset only once the link half is held, and until then fifo_hold
-  // keeps the core side from reading or writing them. So neither half runs against a pointer that the
-  // other has just cleared.
+  // The FIFO hold is a four-phase handshake with the link domain. fifo_link_hold rises only once the link
+  // halves are free again and falls only once they have been held, and fifo_hold keeps the core side off the
+  // FIFOs meanwhile. The core halves are reset only while both are high, so neither half runs against a
+  // pointer that the other has just cleared, also when clk_link stops during a hold.
   logic fifo_request;
   logic dp_run;
   logic fifo_core_run;
@@ -64,8 +65,12 @@ module clk_rst (
       fifo_link_hold <= 1'b0;
     end else begin
       dp_run <= !(dp_reset || bist_busy);
-      fifo_core_run <= !(fifo_request && link_half_held);
-      fifo_link_hold <= fifo_request;
+      fifo_core_run <= !(fifo_link_hold && link_half_held);
+      if (fifo_link_hold) begin
+        fifo_link_hold <= fifo_request || !link_half_held;
+      end else begin
+        fifo_link_hold <= fifo_request && !link_half_held;
+      end
     end
   end
 
