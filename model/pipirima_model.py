@@ -676,6 +676,8 @@ class Chip:
         self.rx_tag = None
         self.datapath_held = False
         self.link_held = False
+        self.link_stopped = False
+        self.hold_waiting = False
         self.reset_registers()
         self.reset_datapath()
 
@@ -765,7 +767,10 @@ class Chip:
         self.sent = [packet for packet in self.sent if packet[0] <= self.now]
 
     def _hold_fifos(self):
-        held = self.datapath_held or self.link_held
+        # The link halves are held only on clk_link edges, so a hold taken while it stands still lasts until it runs.
+        if self.link_stopped and (self.datapath_held or self.link_held):
+            self.hold_waiting = True
+        held = self.datapath_held or self.link_held or self.hold_waiting
         if held and not self.rx.held:
             self.rx.packet = None
         if not held and self.rx.held:
@@ -783,19 +788,19 @@ class Chip:
     def set_link_reset(self, asserted):
         if asserted and not self.link_held:
             self._pause_readout()
+            for channel in sorted({packet[1] for packet in self.paused}):
+                self.events.append((self.now, "readout paused", channel))
         self.link_held = asserted
         if asserted:
             self.rx.reset()
-        else:
+        elif not self.link_stopped:
             self._resume_readout()
         self._hold_fifos()
 
     def _pause_readout(self):
-        # The transmit FIFO is held, so the readout stops with its unsent packets and goes on after the release.
-        self.paused = [packet for packet in self.sent if packet[0] > self.now]
+        # The transmit FIFO is held or not drained, so the readout stops with its unsent packets and goes on later.
+        self.paused += [packet for packet in self.sent if packet[0] > self.now]
         self.sent = [packet for packet in self.sent if packet[0] <= self.now]
-        for channel in sorted({packet[1] for packet in self.paused}):
-            self.events.append((self.now, "readout paused", channel))
         if self.readout_job is not None:
             self.readout_job = (float("inf"), self.readout_job[1])
 
@@ -811,6 +816,7 @@ class Chip:
         self.reset_datapath()
         self.datapath_held = False
         self.link_held = False
+        self.hold_waiting = False
         self.rx.reset()
         self.rx.held = False
 
@@ -828,6 +834,21 @@ class Chip:
         self.bist_result = 1 << 15
         self.bist_cycles = int(self.timing.bist)
         self.status |= STATUS_BIST_DONE
+
+    # LINK CLOCK
+    # While clk_link stands still no packet leaves. A hold taken meanwhile ends only once the clock runs again, and
+    # until then the readout and the sample path wait.
+
+    def stop_link_clock(self):
+        self.link_stopped = True
+        self._pause_readout()
+
+    def start_link_clock(self):
+        self.link_stopped = False
+        self.hold_waiting = False
+        self._hold_fifos()
+        if not self.link_held:
+            self._resume_readout()
 
     # LINK SIDE
 
@@ -997,7 +1018,7 @@ class Chip:
                     result = self._run_filter(channel, frame)
                     self.filter_job = (self.now + self.timing.symbol, channel, frame, result)
                     break
-        if self.readout_job is None and self.readout_queue and not self.link_held:
+        if self.readout_job is None and self.readout_queue and not (self.link_held or self.link_stopped):
             channel, block = self.readout_queue.pop(0)
             packets = self._packets(channel, block)
             for k, packet in enumerate(packets):
@@ -1244,6 +1265,13 @@ def run_stimulus(commands, timing, lanes=2):
             link = max(link, bist_link + timing.bist / CORE_PER_LINK)
             chip.advance(core(link))
             chip.bist_end()
+        elif op == "ls":
+            chip.advance(core(link))
+            chip.stop_link_clock()
+        elif op == "lr":
+            link += command[1]
+            chip.advance(core(link))
+            chip.start_link_clock()
         elif op == "p":
             chip.advance(core(link))
             pauses.append((link, link + command[1]))

@@ -504,7 +504,8 @@ module pipirima_tb;
       else
         resets_issued++;
     end
-    spi_transfer(24, {8'h00, 1'b0, address, data}, 24, address == ADDR_CONTROL && data[1:0] != 2'b00, unused);
+    spi_transfer(24, {8'h00, 1'b0, address, data}, 24,
+                 address == ADDR_CONTROL && data[1:0] != 2'b00 && !link_stopped, unused);
     if (verbose)
       $display("write %0.1f to %0.1f ns: register %h = %h", start, $realtime, address, data);
     if (address == ADDR_CONTROL && data[1:0] == 2'b00 && open_control_window >= 0) begin
@@ -546,6 +547,43 @@ module pipirima_tb;
       window_end[open_control_window] = $realtime;
     open_control_window = -1;
     spi_free_time = $realtime + 200.0;
+  endtask
+
+  // STOPPED LINK CLOCK
+  // clk_link stops low after a falling edge, with an output packet on the pins. A register reset written while it
+  // stands still reaches the link domain through its two-flop synchronizer once it runs again, so the packet must
+  // be cut on the third rising edge at the latest.
+  int resets_at_stop = 0;
+  bit packet_at_stop = 1'b0;
+
+  task automatic stop_link_clock(string where);
+    link_release();
+    wait_for_packet();
+    packet_at_stop = sd_valid === 1'b1;
+    if (!packet_at_stop)
+      fail($sformatf("%s: no output packet on the pins when clk_link stops", where));
+    resets_at_stop = resets_issued;
+    link_stopped = 1'b1;
+  endtask
+
+  // The restart falls between two steps of the clock generator, so the first rising edge is a whole one.
+  task automatic start_link_clock(int link_cycles, string where);
+    bit held;
+    #(link_cycles * LINK_PERIOD);
+    #(LINK_PERIOD / 2.0 - ($realtime - $floor($realtime / (LINK_PERIOD / 2.0)) * (LINK_PERIOD / 2.0)));
+    #(LINK_PERIOD / 8.0);
+    held = packet_at_stop && resets_issued != resets_at_stop;
+    link_stopped = 1'b0;
+    if (held)
+      fork
+        begin
+          repeat (3) @(posedge clk_link);
+          @(negedge clk_link);
+          if (sd_valid !== 1'b0)
+            fail($sformatf("%s: a reset was written with clk_link stopped, and the packet on the pins %s",
+                           where, "goes on after the third rising edge of clk_link"));
+        end
+      join_none
   endtask
 
   // BIST
@@ -643,10 +681,11 @@ module pipirima_tb;
           count = $sscanf(line, "%s %h", command, value);
           total += 1.0 + value;
         end
-        "i", "rst": begin
+        "i", "rst", "lr": begin
           count = $sscanf(line, "%s %h", command, value);
           total += 1.0 + value;
         end
+        "ls": total += 100.0;
         "w", "r", "q", "c", "fig": total += 200.0;
         "bist", "bw": total += (BIST_LIMIT + 4000) * core_period / LINK_PERIOD;
         default: total += 1.0;
@@ -790,6 +829,11 @@ module pipirima_tb;
         "bw": begin
           link_release();
           wait_bist_done(where);
+        end
+        "ls": stop_link_clock(where);
+        "lr": begin
+          count = $sscanf(line, "%s %h", command, gap);
+          start_link_clock(gap, where);
         end
         "p": begin
           count = $sscanf(line, "%s %h", command, gap);
