@@ -121,6 +121,9 @@ class Case:
     def link_run(self, cycles):
         self._append(("lr", cycles), cycles)
 
+    def link_pulse(self, cycles, edges):
+        self._append(("lp", cycles, edges), 0)
+
     def check_irq(self):
         self._append(("irq", None), 0)
 
@@ -375,12 +378,17 @@ def evaluate(case):
             every = [packet for s, packet, _ in eager.packets[ch] if s == segment]
             after_link = segment > 0 and kinds[segment - 1] == "link"
             last = segment == fast.segments - 1
+            if after_link and not last:
+                # Another reset may follow a link reset only where no packet leaves between them. A held readout
+                # that goes on is built for the last segment alone.
+                if most or least or every:
+                    problems.append("a link reset must be the last reset of a case, or no packet may follow it")
+                per_channel.append((0, [], 0))
+                continue
             if after_link:
                 # The readout that the link reset held goes on in this segment. The segment therefore repeats that
                 # readout from its first packet, which is the same list in every timing, and the chip may lose the
                 # packets that the reset found in the transmit path.
-                if not last:
-                    problems.append("a link reset must be the last reset of a case")
                 loss = 0
                 whole = least
                 if ch in paused:
@@ -727,15 +735,27 @@ def case_reset_chip():
 STOPPED_LINK = 150
 
 
-def stopped_link_reset(case, ch, control, since):
+# Link periods from the release of the first reset to the short run of clk_link. The second reset reaches the core
+# about 123 periods after that release, so only a run that starts between 0 and 123 periods leaves the link halves
+# held when it comes. 60 keeps about 1.2 us from either end.
+LINK_PULSE_GAP = 60
+
+
+def stopped_link_reset(case, ch, control, since, later=0):
     """Stop clk_link with a packet of the readout of channel ch on the pins and the first four bytes of a sample
     packet of that channel received, set and clear a register reset, start clk_link a few microseconds later and
-    send the sample packet's last byte. The readout is the first of the channel after link time since."""
+    send the sample packet's last byte. The readout is the first of the channel after link time since. With a
+    second reset, a short run of clk_link takes the first hold into the link halves and stops before their
+    release, and the second reset is set and cleared while they are still held."""
     case.idle_until(readout_reset_time(case, ch, 4, since))
     case.cut_packet(ch, 4)
     case.link_stop()
     case.write(pm.REG_CONTROL, control)
     case.write(pm.REG_CONTROL, 0)
+    if later:
+        case.link_pulse(LINK_PULSE_GAP, pm.LINK_PULSE_EDGES)
+        case.write(pm.REG_CONTROL, later)
+        case.write(pm.REG_CONTROL, 0)
     case.link_run(STOPPED_LINK)
     case.tail_bytes(1)
 
@@ -745,7 +765,8 @@ def case_reset_dp():
     ch = 2
     case = Case("reset_dp", "DP_RESET alone during a 16QAM readout on channel 2, samples sent while it is held, an "
                             "access in the first cycle after it, then a fresh block, DP_RESET during its readout "
-                            "with clk_link stopped, a third block and LINK_RESET during its readout with clk_link "
+                            "with clk_link stopped, a third block, LINK_RESET and then DP_RESET during its readout "
+                            "with clk_link stopped, a fourth block and LINK_RESET during its readout with clk_link "
                             "stopped", seed=16)
     tx = case.transmitter(ch, **CHANNEL_SET[2])
     setup_modulations(case, {ch: 3})
@@ -770,6 +791,16 @@ def case_reset_dp():
     # The sample packet that the stop cuts must not reach the datapath when it completes after the restart. Had it
     # been taken, the next frame start on the channel would be a slip.
     stopped_link_reset(case, ch, pm.CONTROL_DP_RESET, start)
+    case.read(pm.REG_CONTROL)
+    case.read(pm.REG_NOISE_VAR + ch)
+    start = case.link
+    run_block(case, ch, 3, period, tx)
+    case.read(pm.REG_FRAME_SLIP)
+
+    # Once the short run has reset both FIFO halves, the readout goes on into the transmit FIFO while clk_link
+    # stands still. DP_RESET comes while the link halves are still held, and its hold must still clear what the
+    # readout left there, or packets of the ended readout reach the host after the restart.
+    stopped_link_reset(case, ch, pm.CONTROL_LINK_RESET, start, later=pm.CONTROL_DP_RESET)
     case.read(pm.REG_CONTROL)
     case.read(pm.REG_NOISE_VAR + ch)
     start = case.link

@@ -547,6 +547,10 @@ class Timing:
 
 CORE_PER_LINK = 2.3
 
+# A hold reaches the link halves on the third clk_link edge, and their release needs the held state to come back
+# through the core's synchronizer and three more edges, so a run of five edges leaves them held.
+LINK_PULSE_EDGES = 5
+
 
 def fast_timing(lanes=2):
     return Timing("fast", update=4000, symbol=48, packet_link=10, rx_latency=4, bist=10300)
@@ -842,6 +846,11 @@ class Chip:
     def stop_link_clock(self):
         self.link_stopped = True
         self._pause_readout()
+
+    def pulse_link_clock(self, edges):
+        # The run takes a waiting hold into the link halves and stops before their release, so no packet leaves.
+        if not self.hold_waiting or edges > LINK_PULSE_EDGES:
+            raise ValueError("a short run of clk_link needs a waiting hold and at most %d edges" % LINK_PULSE_EDGES)
 
     def start_link_clock(self):
         self.link_stopped = False
@@ -1268,6 +1277,9 @@ def run_stimulus(commands, timing, lanes=2):
         elif op == "ls":
             chip.advance(core(link))
             chip.stop_link_clock()
+        elif op == "lp":
+            chip.advance(core(link))
+            chip.pulse_link_clock(command[2])
         elif op == "lr":
             link += command[1]
             chip.advance(core(link))

@@ -555,8 +555,10 @@ module pipirima_tb;
   // be cut on the third rising edge at the latest.
   int resets_at_stop = 0;
   bit packet_at_stop = 1'b0;
+  bit link_pulse_busy = 1'b0;
 
   task automatic stop_link_clock(string where);
+    wait (!link_pulse_busy);
     link_release();
     wait_for_packet();
     packet_at_stop = sd_valid === 1'b1;
@@ -584,6 +586,19 @@ module pipirima_tb;
                            where, "goes on after the third rising edge of clk_link"));
         end
       join_none
+  endtask
+
+  // A short run of the stopped clock, beside the script. The clock stops low again at the falling edge after its
+  // last rising edge.
+  task automatic pulse_link_clock(int link_cycles, int edges, string where);
+    link_pulse_busy = 1'b1;
+    start_link_clock(link_cycles, where);
+    repeat (edges) @(posedge clk_link);
+    @(negedge clk_link);
+    link_stopped = 1'b1;
+    packet_at_stop = sd_valid === 1'b1;
+    resets_at_stop = resets_issued;
+    link_pulse_busy = 1'b0;
   endtask
 
   // BIST
@@ -833,14 +848,27 @@ module pipirima_tb;
         "ls": stop_link_clock(where);
         "lr": begin
           count = $sscanf(line, "%s %h", command, gap);
+          wait (!link_pulse_busy);
           start_link_clock(gap, where);
+        end
+        "lp": begin
+          count = $sscanf(line, "%s %h %h", command, gap, edges);
+
+          // A forked command copies its fields at the fork, because the next line reuses them before it runs.
+          fork
+            automatic int    pulse_gap = gap;
+            automatic int    pulse_edges = edges;
+            automatic string pulse_where = where;
+            pulse_link_clock(pulse_gap, pulse_edges, pulse_where);
+          join_none
         end
         "p": begin
           count = $sscanf(line, "%s %h", command, gap);
           fork
+            automatic int pause_cycles = gap;
             begin
               core_stopped = 1'b1;
-              repeat (gap) @(posedge clk_link);
+              repeat (pause_cycles) @(posedge clk_link);
               core_stopped = 1'b0;
             end
           join_none
