@@ -49,11 +49,13 @@ module clk_rst (
   // The FIFO hold is a four-phase handshake with the link domain. fifo_link_hold rises only once the link
   // halves are free again and falls only once they have been held, and fifo_hold keeps the core side off the
   // FIFOs meanwhile. The core halves are reset only while both are high, so neither half runs against a
-  // pointer that the other has just cleared, also when clk_link stops during a hold.
+  // pointer that the other has just cleared, also when clk_link stops during a hold. A reset that comes
+  // while the link halves are still held from the last hold is kept in fifo_pending until it can be raised.
   logic fifo_request;
   logic dp_run;
   logic fifo_core_run;
   logic fifo_link_hold;
+  logic fifo_pending;
   logic link_half_held;
 
   assign fifo_request = dp_reset || link_reset || bist_busy;
@@ -63,18 +65,21 @@ module clk_rst (
       dp_run <= 1'b0;
       fifo_core_run <= 1'b0;
       fifo_link_hold <= 1'b0;
+      fifo_pending <= 1'b0;
     end else begin
       dp_run <= !(dp_reset || bist_busy);
       fifo_core_run <= !(fifo_link_hold && link_half_held);
       if (fifo_link_hold) begin
         fifo_link_hold <= fifo_request || !link_half_held;
+        fifo_pending <= 1'b0;
       end else begin
-        fifo_link_hold <= fifo_request && !link_half_held;
+        fifo_link_hold <= (fifo_request || fifo_pending) && !link_half_held;
+        fifo_pending <= (fifo_request || fifo_pending) && link_half_held;
       end
     end
   end
 
-  assign fifo_hold = fifo_link_hold;
+  assign fifo_hold = fifo_link_hold || fifo_pending;
 
   // CORE DOMAIN RESETS
   // In test_mode every reset follows the rst_n pin, so scan never resets flops from its own chains.
