@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan gave the findings below in two rounds, each with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
 
-The status column gives the last result that a run has shown. The bench runs and the goal ran in the sign-off of run G, a clean checkout of ``078b3ee`` (``runs/15_fifth_full_pass.rst``): its bench check passed all 17 items, and its gate-level simulation passed all 24, on the synthesized and the final netlist. Items that need a layout give run G's result.
+The status column gives the last result that a run has shown. The bench runs last ran on ``4eb3490``, the RTL with the repairs of ``runs/19_rtl_repairs.rst`` (``make bench``), and passed all 17 items. The gate-level simulation last ran in the sign-off of run G, a clean checkout of ``078b3ee`` with release 1.0's RTL (``runs/15_fifth_full_pass.rst``), and passed all 24 items on the synthesized and the final netlist. Items that need a layout give run G's result.
 
 First review
 ------------
@@ -39,8 +39,8 @@ First review
    * - DR-4
      - A link reset alone drives the receive FIFO's write pointer from Gray 0111 to 0000 while the read pointer stays, and the core reads stale words.
      - serious
-     - Every reset that touches a FIFO holds both halves, each through its own synchronizer, and ``link_rx`` drops bytes until a new frame-start header.
-     - bench runs ``test=reset_chip``, ``reset_dp``, ``reset_link``, ``reset_spi``: each reset alone in mid-traffic, with an access in the first cycle after it
+     - Every reset that touches a FIFO holds both halves, the core half only once the link half is held, through a handshake between the domains, and ``link_rx`` drops bytes until a new frame-start header.
+     - bench runs ``test=reset_chip``, ``reset_dp``, ``reset_link``, ``reset_spi``: each reset alone in mid-traffic, with an access in the first cycle after it, and in ``reset_dp`` with ``clk_link`` stopped; ``make reset-crossing``
      - passes
    * - DR-5
      - A ring write in cycle t followed by ``A_BIST_EN`` rising in t+1 breaks the macro's rule, and after a pass the correlation macros hold a background that is not positive definite.
@@ -137,7 +137,7 @@ Second review
    * - DR-18
      - A link or datapath reset alone clears the transmit FIFO between a packet's header and its values, so the host assigns values to a wrong channel.
      - serious
-     - A packet-start bit travels through the FIFO. After a FIFO reset the deinterleaver abandons its packet and ``link_tx`` discards entries until a packet start.
+     - A packet-start bit travels through the FIFO. After a FIFO hold the deinterleaver abandons its packet, both FIFO halves are empty, and ``link_tx`` starts again on a packet start.
      - ``test=reset_link``, ``test=reset_dp``
      - passes
 
