@@ -144,7 +144,7 @@ Second review
 Release 1.1 review
 ------------------
 
-The plan for release 1.1 (power and area recovery) was reviewed against the kit's Liberty and release 1.0's flow and run records. Its findings concern the clock tree and the outline, and no requirement changes.
+The plan for release 1.1 (power and area recovery) was reviewed against the kit's Liberty and release 1.0's flow and run records. Its findings concern the clock tree and the outline, and no requirement changes. Release 1.1 is deferred, and its flow changes, which the open statuses below refer to, are at ``549fbd6``.
 
 .. list-table::
    :header-rows: 1
