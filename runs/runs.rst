@@ -693,6 +693,28 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 
      - 
      - 94,334
+   * - run T, attempts 1 and 2, the repaired RTL on release 1.0's flow
+     - ``92b1d59``, then ``7273f2c`` (``19_rtl_repairs.rst``)
+     - global route, stopped for the next RTL change
+     - tree +0.056, then -1.516
+     - 0, then -23.20
+     - +0.145, then +0.142 (fast, tree)
+     - not read
+     - not run
+     - not read
+     -
+     - not read
+   * - run T, attempt 3
+     - ``4eb3490``
+     - clock tree, repair (running on)
+     - -0.113
+     - -0.525
+     - +0.141 (fast)
+     - not routed
+     - not run
+     - not read
+     -
+     - not read
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -718,6 +740,7 @@ Records
 - Release 1.0's recovery analysis: clock-tree power by step and level, hold cells by endpoint class, the stage-to-sign-off hold correlation, tie cells and constant gate inputs (``17_recovery.rst``).
 - Constant gate inputs removed in synthesis (``17_synthesis_constants.rst``) and tie cells shared (``17_ties.rst``).
 - Release 1.1: the tree trials, run H (the new tree on release 1.0's placement, to detailed route), run I (every release 1.1 change on release 1.0's outline) and run J (release 1.1 on its own outline) (``18_release_1_1.rst``).
+- The RTL repairs after release 1.0, their tests, and run T, the repaired RTL on release 1.0's flow (``19_rtl_repairs.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
