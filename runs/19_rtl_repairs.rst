@@ -123,8 +123,54 @@ Run T lays the repaired RTL out with release 1.0's flow (``fad777e`` restored it
      - -1.516, -23.20, +0.142
    * - 3
      - ``4eb3490``
-     - global route at this record's commit
+     - the ECO's last pass at 08:50, when this record landed
      - -0.113, -0.53, +0.141
+
+Attempt 3 at global route, after the repair of slew, setup and hold and the antenna check (``5_1_grt_timing.rpt``, router's parasitics), against run G:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run T, attempt 3
+     - run G (release 1.0)
+   * - clock tree, after repair: setup WNS, TNS (ns), hold (ns)
+     - -0.113, -0.53, +0.141
+     - -1.571, -6.87, +0.145
+   * - global route, after repair: setup WNS, TNS (ns), hold (ns)
+     - -0.224, -1.53, +0.049
+     - -0.292, -5.02, +0.101
+   * - global route: overflow, Metal2 and Metal3 usage, wire
+     - 0, 27.3%, 24.2%, 9.42 m
+     - 0, 27.1%, 24.0%, 9.36 m
+   * - antenna violations after the repair
+     - 0
+     - 0
+
+The worst endpoints at global route are in solver lane 0 (``g_lane[0].u_lane/low_1[3][24]`` at -0.224 ns, ``low_1[1][24]`` at -0.158 ns). The setup repair itself ended at -0.096 ns on its estimate, and the hold repair with its reroute took the rest. The hold repairs of both modes ended at +0.049 ns with RSZ-0064 (short of the 0.1 ns margin, not below zero), at the scan input of ``u_corr_unit/outstanding[1]``, and hold is judged again after detailed route. Setup at global route is better than release 1.0's -0.292 ns with no overflow, which is the condition that the flow sets for going on to detailed route.
+
+Detailed route ended at 08:42 with no DRC violation and, after two antenna repair rounds, no antenna violation. On the flow's extraction (``runs/run_t/5_2_route_timing.txt``) it met setup and hold with no ECO change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route, flow extraction
+     - run T, attempt 3
+     - run G (release 1.0)
+   * - setup WNS, TNS (ns), slow
+     - +0.010, 0
+     - -0.215, -0.62
+   * - hold WNS (ns), fast
+     - +0.015
+     - +0.064
+   * - ECO passes
+     - func: no violation; shift: setup +0.986 ns, no violation
+     - four repair rounds, 16 cells, 57 nets, +0.028 ns
+
+The worst setup endpoint is the solver's ``work_addr[7]`` (+0.010 ns), and the worst hold endpoints are in ``clk_link``: ``u_tx_fifo.rd_taken[1]`` and ``u_link_tx.bytes_left[2]`` at +0.015 ns, against +0.063 ns in ``clk_core``. Both are thinner than release 1.0's, and sign-off's own extraction has not judged them.
+
+Run T was still in its ECO stage when this record landed. It had not reached the final database, the GDS or the hand-off views, and there is no sign-off of the repaired RTL. This machine keeps no build between sessions, so that sign-off needs the whole flow and the command in one session. This run's stage times, on a machine shared with the benches: synthesis to the tree stage 38 minutes, tap 8, global route 1 h 45 min, detailed route 1 h 9 min.
+
 
 Synthesis took 3 minutes and global placement 9 on an idle machine (attempt 1), and the tree stage ended 30 minutes after the start. Release 1.0's tree stage (run G) gave -1.571 ns and -6.87 ns. Attempt 2's worst endpoints at the tree stage were the solver's ``direct_data`` and ``tap_low`` registers, where run G's were in the solver lanes too. The spread between attempts 1 and 2, whose netlists differ by a few flops in ``clk_rst``, shows how far placement alone moves the tree stage's slack at this size.
 

@@ -706,12 +706,12 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - not read
    * - run T, attempt 3
      - ``4eb3490``
-     - clock tree, repair (running on)
-     - -0.113
-     - -0.525
-     - +0.141 (fast)
-     - not routed
-     - not run
+     - ECO (no violation in func and shift), still running at this record's commit; no sign-off
+     - tree -0.113, global route -0.224, route +0.010
+     - -1.525 (global route), 0 (route)
+     - +0.015 (route, fast)
+     - 0
+     - 0
      - not read
      -
      - not read
