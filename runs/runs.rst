@@ -706,7 +706,7 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - not read
    * - run T, attempt 3
      - ``4eb3490``
-     - ECO (no violation in func and shift), still running at this record's commit; no sign-off
+     - final database (the ECO found no violation in func and shift), GDS stage running at this record's commit; no sign-off
      - tree -0.113, global route -0.224, route +0.010
      - -1.525 (global route), 0 (route)
      - +0.015 (route, fast)

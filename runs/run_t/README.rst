@@ -5,3 +5,4 @@ Excerpts of run T's third attempt (``runs/19_rtl_repairs.rst``), the RTL of ``4e
 
 - ``5_1_grt_timing.txt``: the first 40 lines of ``5_1_grt_timing.rpt``, written by ``flow/grt.tcl`` on the global-route database with the router's parasitics.
 - ``5_2_route_timing.txt``: the first 60 lines of ``5_2_route_timing.rpt``, written by ``flow/timing_report.tcl`` on the detailed-route database with the flow's own extraction (``flow/extract.tcl``), as the ECO stage reads it before its first pass.
+- ``layout.png``: the final database (``6_final.def``, 08:53), drawn by ``flow/picture.py`` as ``make picture`` runs it. It is not signed off, so the README keeps release 1.0's picture.
