@@ -441,7 +441,7 @@ Clocks and resets
 
 After ``rst_n`` rises, the link side leaves reset on the second rising edge of ``clk_link``. A byte sampled by that edge is dropped, and the first byte that can be kept is sampled by the third edge.
 
-The register file is reset by ``rst_n`` alone, so register contents and BIST results survive a datapath or link reset, except the three registers that show datapath state (interface, Registers). Each FIFO half is held whenever any of the resets above touches either half. A datapath reset, a link reset or a BIST pass reaches the link domain through a two-flop synchronizer, so ``link_rx``, ``link_tx`` and the FIFOs' link halves enter and leave the hold on ``clk_link`` edges, two or three edges after the core. The core holds its request to the link until the link halves are held, also when the reset ends sooner, and raises a new one only once they are free again. A reset that comes before then is kept until the request can be raised. The core halves are reset while the core sees them held, and from the request on the core side neither reads nor writes the FIFOs. Both halves leave the hold with empty pointers, the core half first, so no half runs against a pointer that the other has just cleared. With ``clk_link`` stopped the core side stays off the FIFOs, and the readout and the sample path wait, until ``clk_link`` runs again and both halves have been reset. While a FIFO is held, ``link_rx`` drops every byte, and after the release it drops bytes until a header with the frame-start flag. A byte belongs to the hold when the ``clk_link`` edge that samples it at the pins falls in the hold, and a packet that the hold cuts is dropped. The first packet kept after the release is the first complete one with a valid header and the frame-start flag that finds room in the FIFO. The write side of each FIFO shows itself full while held and in the first cycle after the release, so neither writer can pass a word into a half in reset. The deinterleaver abandons the rest of a packet that it was writing into the FIFO, and ``link_tx`` drops ``sd_valid`` and ``sd_data`` on a ``clk_link`` edge and then discards FIFO entries until one that starts a packet. In a link reset alone the datapath keeps running, so a readout waits while the transmit FIFO is held and continues with its next packet after the release. A link reset during a readout loses at most two packets of the block: the one on the link and the next. A readout that becomes due while the FIFO is held starts after the release.
+The register file is reset by ``rst_n`` alone, so register contents and BIST results survive a datapath or link reset, except the three registers that show datapath state (interface, Registers). Each FIFO half is held whenever any of the resets above touches either half. A datapath reset, a link reset or a BIST pass reaches the link domain through a two-flop synchronizer. The core's hold changes one ``clk_core`` cycle after ``CONTROL`` changes or a BIST pass starts or ends, and ``link_rx``, ``link_tx`` and the FIFOs' link halves enter and leave the hold at the third ``clk_link`` edge after that change (the fourth if the synchronizer misses an edge). The core holds its request to the link until the link halves are held, also when the reset ends sooner, and raises a new one only once they are free again. A reset that comes before then is kept until the request can be raised. The core halves are reset while the core sees them held, and from the request on the core side neither reads nor writes the FIFOs. Both halves leave the hold with empty pointers, the core half first, so no half runs against a pointer that the other has just cleared. With ``clk_link`` stopped the core side stays off the FIFOs, and the readout and the sample path wait, until ``clk_link`` runs again and both halves have been reset. While a FIFO is held, ``link_rx`` drops every byte, and after the release it drops bytes until a header with the frame-start flag. A byte belongs to the hold when the ``clk_link`` edge that samples it at the pins falls in the hold, the edges of entry and release included, and a packet that the hold cuts is dropped. The first packet kept after the release is the first complete one with a valid header and the frame-start flag that finds room in the FIFO. The write side of each FIFO shows itself full while held and in the first cycle after the release, so neither writer can pass a word into a half in reset. The deinterleaver abandons the rest of a packet that it was writing into the FIFO, and ``link_tx`` drops ``sd_valid`` and ``sd_data`` on a ``clk_link`` edge and then discards FIFO entries until one that starts a packet. In a link reset alone the datapath keeps running, so a readout waits while the transmit FIFO is held and continues with its next packet after the release. A link reset during a readout loses at most two packets of the block: the one on the link and the next. A readout that becomes due while the FIFO is held starts after the release.
 
 A datapath reset ends every filter and update job and every readout, clears the frame positions, the correlation and training flags and the Doppler state, and leaves the deinterleaver of every channel unsynchronized. The next sample with the frame-start flag restarts the channel. A channel starts to deliver soft values from the first block whose first frame is filtered, which is the earliest block that begins after its first update with a successful design.
 
