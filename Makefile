@@ -8,12 +8,12 @@ include flow/flow.mk
 
 SIGNOFF = signoff run signoff/pipirima.toml
 
-.PHONY: all check bench early floorplan-check reset-crossing signoff
+.PHONY: all check bench early floorplan-check reset-crossing rules signoff
 
 all: gds handoff
 
 # CHECKS THAT CI RUNS
-check: bench global-place early floorplan-check reset-crossing
+check: bench global-place early floorplan-check reset-crossing rules
 
 # Mutants rerun every bench run for each of 50 mutants, so they take the most time: give them six cores.
 bench:
@@ -23,6 +23,11 @@ bench:
 # over one clk_link period. An overflow reported with no packet dropped on a full FIFO fails it.
 reset-crossing:
 	tests/reset_crossing/run.sh
+
+# The update length registers and the test_mode reset bypass, checked inside the chip on the test_mode run.
+# The mutants check flattens the design, so it cannot run this bench.
+rules:
+	tests/rules/run.sh
 
 EARLY_OUT ?= build/signoff/early
 early: global-place
