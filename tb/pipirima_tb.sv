@@ -420,14 +420,22 @@ module pipirima_tb;
 
   // LINK OUTPUT TIMING
   // The link is system-synchronous, so sd_valid and sd_data may change only in the time step of a rising edge of
-  // clk_link, after it. rst_n alone may clear them at another time.
+  // clk_link, after it. rst_n alone may clear them at another time, and a change of test_mode switches sd_data
+  // between the scan chain outputs and the link at once, which only a netlist shows.
   realtime link_edge_time = -1.0;
+  realtime test_mode_time = -1.0;
 
   always @(posedge clk_link)
     link_edge_time = $realtime;
 
+  // Every change of test_mode goes through this task, so the time is known before sd_data moves.
+  task automatic set_test_mode(logic level);
+    test_mode_time = $realtime;
+    test_mode = level;
+  endtask
+
   always @(sd_valid or sd_data)
-    if (monitor_on && rst_n === 1'b1 && !test_mode && $realtime != link_edge_time)
+    if (monitor_on && rst_n === 1'b1 && !test_mode && $realtime != link_edge_time && $realtime != test_mode_time)
       fail($sformatf("link output timing: sd_valid %b sd_data %h changed %0.3f ns after the rising edge of clk_link",
                      sd_valid, sd_data, $realtime - link_edge_time));
 
@@ -1033,10 +1041,10 @@ module pipirima_tb;
     join_none
     wait_pass_start("pass in test_mode");
     @(negedge clk_core);
-    test_mode = 1'b1;
+    set_test_mode(1'b1);
     wait_bist_done("pass in test_mode");
     @(negedge clk_core);
-    test_mode = 1'b0;
+    set_test_mode(1'b0);
     repeat (4) @(posedge clk_link);
     if (bist_fail !== 1'b1 || bist_done !== 1'b1)
       fail($sformatf("after a pass in test_mode: bist_done %b bist_fail %b, so no fail bit is left to clear",
@@ -1178,7 +1186,7 @@ module pipirima_tb;
     core_stopped = 1'b1;
     link_stopped = 1'b1;
     #(2.0 * LINK_PERIOD);
-    test_mode = 1'b1;
+    set_test_mode(1'b1);
     scan_en = 1'b0;
     spi_cs_n = 1'b1;
     #5;
@@ -1215,7 +1223,7 @@ module pipirima_tb;
     @(posedge clk_link);
     #7;
     rst_n = 1'b0;
-    test_mode = 1'b0;
+    set_test_mode(1'b0);
     repeat (10) @(posedge clk_link);
     #13;
     rst_n = 1'b1;
