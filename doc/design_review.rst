@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan gave the findings below in two rounds, each with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
 
-The status column gives the last result that a run has shown. The bench runs last ran on ``4eb3490``, the RTL with the repairs of ``runs/19_rtl_repairs.rst`` (``make bench``), and passed all 17 items. The gate-level simulation last ran in the sign-off of run G, a clean checkout of ``078b3ee`` with release 1.0's RTL (``runs/15_fifth_full_pass.rst``), and passed all 24 items on the synthesized and the final netlist. Items that need a layout give run G's result.
+The status column gives the last result that a run has shown. The bench runs and the gate-level simulation last ran in run T's sign-off, a clean checkout of ``cc06116`` with the repaired RTL of ``4eb3490`` on run T's build (``runs/20_repaired_signoff.rst``), and passed all 17 and all 24 items, the latter on the synthesized and the final netlist. Items that need a layout give that sign-off's result, which failed one check (the port skew of ``clk_link``) that no row below covers.
 
 First review
 ------------
@@ -65,7 +65,7 @@ First review
      - minor
      - One clock net to both pins.
      - ``sram_wrap`` source, the macro path check (``make own-macro-paths``) and setup in mode ``bist``
-     - passes: setup in ``bist`` is met in run G (+0.028 ns at the slow corner, on a solver path), and the macro path check passed (2,520 macro pins at least 0.43 ns)
+     - passes: setup in ``bist`` is met in run T's sign-off (+0.010 ns at the slow corner, on a solver path), and the macro path check passed (2,520 macro pins at least 0.43 ns)
    * - DR-9
      - Sticky fail bits left from scan would fail a BIST pass.
      - minor
@@ -77,25 +77,25 @@ First review
      - minor
      - ``test_mode`` blocks the clear.
      - bench run ``test=test_mode`` (SPI reads in ``test_mode`` with ``spi_cs_n`` high), and the scan shift simulation on the final netlist (``make own-scan-shift``), which holds ``spi_cs_n`` high
-     - passes: the bench run, and the shift simulation on run G's final netlist (all eight chains)
+     - passes: the bench run, and the shift simulation on run T's final netlist (all eight chains)
    * - DR-11
      - BIST power used the slow-corner access energy.
      - minor
      - 91 pJ at typical, 95 mW for the macros, about 110 mW in BIST (estimate).
      - sign-off power and IR in BIST activity (the second sign-off run of ``make signoff``)
-     - passes: 86.93 mW in run G
+     - passes: 86.97 mW in run T's sign-off
    * - DR-12
      - Chains stitched by location can end on a link synchronizer's first stage.
      - minor
      - No chain ends on a first stage.
      - scan check on the final database (``make own-scan``, its ``chain k end`` items) and the sign-off crossings check
-     - passes: in run G no chain ends on a first stage, every first stage shifts into its own next stage (the scan check's order items, since ``b9492ed``), and the crossings check passes
+     - passes: in run T no chain ends on a first stage, every first stage shifts into its own next stage (the scan check's order items), and the crossings check passes
    * - DR-13
      - No output pad was named, and a 4 mA pad misses the 10 ns half-cycle ``spi_miso`` path.
      - minor
      - ``sg13g2_IOPadOut16mA`` on every output.
      - sign-off timing of ``spi_miso`` in mode ``func``
-     - passes: in run G's sign-off every port budget of ``func`` is met at every corner
+     - passes: in run T's sign-off every port budget of ``func`` is met at every corner
 
 Second review
 -------------

@@ -169,7 +169,7 @@ Detailed route ended at 08:42 with no DRC violation and, after two antenna repai
 
 The worst setup endpoint is the solver's ``work_addr[7]`` (+0.010 ns), and the worst hold endpoints are in ``clk_link``: ``u_tx_fifo.rd_taken[1]`` and ``u_link_tx.bytes_left[2]`` at +0.015 ns, against +0.063 ns in ``clk_core``. Both are thinner than release 1.0's, and sign-off's own extraction has not judged them.
 
-Run T wrote its final database at 08:53 (``runs/run_t/layout.png``) and was in its GDS stage when this record landed. It had not reached the GDS or the hand-off views, and there is no sign-off of the repaired RTL. This machine keeps no build between sessions, so that sign-off needs the whole flow and the command in one session. This run's stage times, on a machine shared with the benches: synthesis to the tree stage 38 minutes, tap 8, global route 1 h 45 min, detailed route 1 h 9 min.
+Run T wrote its final database at 08:53 (``runs/run_t/layout.png``) and was in its GDS stage when this record landed. It had not reached the GDS or the hand-off views. Its build folder was still on the machine in the next session, which completed and signed off the layout (``20_repaired_signoff.rst``). This run's stage times, on a machine shared with the benches: synthesis to the tree stage 38 minutes, tap 8, global route 1 h 45 min, detailed route 1 h 9 min.
 
 
 Synthesis took 3 minutes and global placement 9 on an idle machine (attempt 1), and the tree stage ended 30 minutes after the start. Release 1.0's tree stage (run G) gave -1.571 ns and -6.87 ns. Attempt 2's worst endpoints at the tree stage were the solver's ``direct_data`` and ``tap_low`` registers, where run G's were in the solver lanes too. The spread between attempts 1 and 2, whose netlists differ by a few flops in ``clk_rst``, shows how far placement alone moves the tree stage's slack at this size.

@@ -706,15 +706,15 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - not read
    * - run T, attempt 3
      - ``4eb3490``
-     - final database (the ECO found no violation in func and shift), GDS stage running at this record's commit; no sign-off
-     - tree -0.113, global route -0.224, route +0.010
-     - -1.525 (global route), 0 (route)
-     - +0.015 (route, fast)
+     - final database (the ECO found no violation in func and shift), GDS and views in the next session, sign-off: SIGNOFF FAIL on ``clk_link``'s port skew (0.648 ns, at most 0.6), mutants open
+     - tree -0.113, global route -0.224, route +0.010, sign-off +0.010
+     - -1.525 (global route), 0 (route and sign-off)
+     - +0.015 (route, fast), +0.015 (sign-off, fast)
      - 0
      - 0
-     - not read
-     -
-     - not read
+     - 2.256
+     - 52.1%
+     - 96,003
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -741,6 +741,7 @@ Records
 - Constant gate inputs removed in synthesis (``17_synthesis_constants.rst``) and tie cells shared (``17_ties.rst``).
 - Release 1.1: the tree trials, run H (the new tree on release 1.0's placement, to detailed route), run I (every release 1.1 change on release 1.0's outline) and run J (release 1.1 on its own outline) (``18_release_1_1.rst``).
 - The RTL repairs after release 1.0, their tests, and run T, the repaired RTL on release 1.0's flow (``19_rtl_repairs.rst``).
+- Run T's GDS, views and sign-off, the three attempts at the mutants check, and the bench's link output timing check on a netlist (``20_repaired_signoff.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
 The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
