@@ -109,4 +109,4 @@ The own checks of ``make signoff`` passed on run T's final database:
 - scan shift: ``SCAN SHIFT PASS``, 0 wrong of 300 or 301 bits on each chain;
 - four-state: ``XPROP PASS``.
 
-``make signoff`` ended at 14:19 with status 1, which the sign-off's verdict set, after the own checks and ``make reports`` had passed. The timing and IR summaries, the drop map, the cell growth and the clock arrivals by group are in ``runs/run_t/``. In func at the slow corner, ``clk_link``'s 80 ungated registers, among them every port register, arrive between 2.751 and 3.226 ns, and its 354 registers behind the receive FIFO's word gates between 2.314 and 2.479 ns.
+``make signoff`` ended at 14:19 with status 1, which the sign-off's verdict set, after the own checks and ``make reports`` had passed. The timing and IR summaries, the drop map, the cell growth and the clock arrivals by group are in ``runs/run_t/``. In func at the slow corner, with the constraints' derates, ``clk_link``'s 80 ungated registers arrive between 2.751 and 3.226 ns, and its 354 registers behind the receive FIFO's word gates between 2.314 and 2.479 ns.
