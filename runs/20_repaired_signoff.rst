@@ -58,7 +58,7 @@ The second ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--record`` ran on a clea
            fail port_skew/bist/slow_1p08V_125C/clk_link: 0.64801 ns (at most 0.6), u_core/u_link_tx.sd_data[3]$_DFF_PN0_/CLK at 3.028, mean 2.38; 4 of 19 port registers over
    SIGNOFF FAIL pipirima (not signed off): 27 passed; failed: clocks; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-Every other check passed, and the lock compared all three locked files. The power and IR run in BIST activity beside it passed (86.97 mW, 0.243% drop). The ``clk_link`` port registers are ``link_rx``'s input registers and ``link_tx``'s output registers. At the slow corner four of ``link_tx``'s registers are clocked more than 0.6 ns, 3% of the 20 ns period, after the mean of the 19; at the typical and fast corners the same spread is 0.462 and 0.355 ns and passes. Release 1.0's layout passed this item, so it depends on where placement puts those registers. The ``--record`` option wrote the run's figures into the checkout's ``runs/signoff.csv``; they were not committed, because the run did not pass.
+Every other check passed, and the lock compared all three locked files. The power and IR run in BIST activity beside it passed (86.97 mW, 0.243% drop). The ``clk_link`` port registers are ``link_rx``'s input registers and ``link_tx``'s output registers. At the slow corner four of the 19 are clocked more than 0.6 ns, 3% of the 20 ns period, from their mean, the worst ``link_tx``'s ``sd_data[3]`` at 0.648 ns after it; at the typical and fast corners the worst is 0.462 and 0.355 ns and passes. Release 1.0's layout, from the same flow, passed this item. The ``--record`` option wrote the run's figures into the checkout's ``runs/signoff.csv``; they were not committed, because the run did not pass.
 
 .. list-table:: Run T's sign-off against release 1.0's (run G), as the command and the own checks give them
    :header-rows: 1
