@@ -58,7 +58,31 @@ The second ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--record`` ran on a clea
            fail port_skew/bist/slow_1p08V_125C/clk_link: 0.64801 ns (at most 0.6), u_core/u_link_tx.sd_data[3]$_DFF_PN0_/CLK at 3.028, mean 2.38; 4 of 19 port registers over
    SIGNOFF FAIL pipirima (not signed off): 27 passed; failed: clocks; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-Every other check passed, and the lock compared all three locked files. The power and IR run in BIST activity beside it passed (86.97 mW, 0.243% drop). The ``clk_link`` port registers are ``link_rx``'s input registers and ``link_tx``'s output registers. At the slow corner four of the 19 are clocked more than 0.6 ns, 3% of the 20 ns period, from their mean, the worst ``link_tx``'s ``sd_data[3]`` at 0.648 ns after it; at the typical and fast corners the worst is 0.462 and 0.355 ns and passes. Release 1.0's layout, from the same flow, passed this item. The ``--record`` option wrote the run's figures into the checkout's ``runs/signoff.csv``; they were not committed, because the run did not pass.
+Every other check passed, and the lock compared all three locked files. The power and IR run in BIST activity beside it passed (86.97 mW, 0.243% drop). The ``clk_link`` port registers are ``link_rx``'s input registers and ``link_tx``'s output registers. The check measures each port register against the mean arrival of all the clock's registers. At the slow corner four of the 19 are clocked more than 0.6 ns, 3% of the 20 ns period, after that mean; at the typical and fast corners the worst is 0.462 and 0.355 ns and passes. Release 1.0's layout, from the same flow, passed this item.
+
+A trace of the 19 registers' clock paths on the final database, with the slow Liberty, sign-off's slow extraction and ``constraints/func.sdc``, gave the mean of all 434 ``clk_link`` registers as 2.380 ns and that of the port registers as 2.827 ns. The clock enters at the west pad (314, 1592 um), passes the link clock mux near the middle of the core (1623, 1529 um), and reaches both edges through nine or ten levels of ``sg13g2_buf_16``. The 354 registers behind the receive FIFO's eleven word gates arrive at 2.31 to 2.48 ns and pull the mean early, while the ungated registers, the port registers among them, arrive at 2.63 to 3.03 ns:
+
+.. list-table:: Port registers over the limit, func, slow corner
+   :header-rows: 1
+
+   * - register
+     - location (um)
+     - arrival (ns)
+     - after the mean (ns)
+   * - ``u_link_tx.sd_data[3]``
+     - (2958, 1474)
+     - 3.028
+     - 0.648
+   * - ``u_link_rx.link_valid``, ``link_frame``
+     - (430, 1391), (430, 1387)
+     - 2.987
+     - 0.607
+   * - ``u_link_rx.link_byte[3]``
+     - (427, 1334)
+     - 2.987
+     - 0.607
+
+The other port registers lie 0.250 to 0.551 ns after the mean. The repair is to clock the late port registers earlier, from a shorter branch of the tree. That also moves the input registers' capture edge towards their data, which helps their hold, and it was not done in this session. The ``--record`` option wrote the run's figures into the checkout's ``runs/signoff.csv``; they were not committed, because the run did not pass.
 
 .. list-table:: Run T's sign-off against release 1.0's (run G), as the command and the own checks give them
    :header-rows: 1
