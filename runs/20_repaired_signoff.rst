@@ -60,7 +60,7 @@ The second ``make signoff FLOW_THREADS=8 SIGNOFF_RECORD=--record`` ran on a clea
 
 Every other check passed, and the lock compared all three locked files. The power and IR run in BIST activity beside it passed (86.97 mW, 0.243% drop). The ``clk_link`` port registers are ``link_rx``'s input registers and ``link_tx``'s output registers. The check measures each port register against the mean arrival of all the clock's registers. At the slow corner four of the 19 are clocked more than 0.6 ns, 3% of the 20 ns period, after that mean; at the typical and fast corners the worst is 0.462 and 0.355 ns and passes. Release 1.0's layout, from the same flow, passed this item.
 
-A trace of the 19 registers' clock paths on the final database, with the slow Liberty, sign-off's slow extraction and ``constraints/func.sdc``, gave the mean of all 434 ``clk_link`` registers as 2.380 ns and that of the port registers as 2.827 ns. The clock enters at the west pad (314, 1592 um), passes the link clock mux near the middle of the core (1623, 1529 um), and reaches both edges through nine or ten levels of ``sg13g2_buf_16``. The 354 registers behind the receive FIFO's eleven word gates arrive at 2.31 to 2.48 ns and pull the mean early, while the ungated registers, the port registers among them, arrive at 2.63 to 3.03 ns:
+A trace of the 19 registers' clock paths on the final database, with the slow Liberty, sign-off's slow extraction and ``constraints/func.sdc``, gave the mean of all 434 ``clk_link`` registers as 2.380 ns and that of the port registers as 2.827 ns. The clock enters at the west pad (314, 1592 um), passes the link clock mux near the middle of the core (1623, 1529 um), and reaches both edges through nine or ten levels of ``sg13g2_buf_16``. The 354 registers behind the domain's eleven clock gates, most of them the receive FIFO's words, arrive at 2.31 to 2.48 ns and pull the mean early, while the ungated registers, the port registers among them, arrive at 2.63 to 3.03 ns:
 
 .. list-table:: Port registers over the limit, func, slow corner
    :header-rows: 1
@@ -133,4 +133,4 @@ The own checks of ``make signoff`` passed on run T's final database:
 - scan shift: ``SCAN SHIFT PASS``, 0 wrong of 300 or 301 bits on each chain;
 - four-state: ``XPROP PASS``.
 
-``make signoff`` ended at 14:19 with status 1, which the sign-off's verdict set, after the own checks and ``make reports`` had passed. The timing and IR summaries, the drop map, the cell growth and the clock arrivals by group are in ``runs/run_t/``. In func at the slow corner, with the constraints' derates, ``clk_link``'s 80 ungated registers arrive between 2.751 and 3.226 ns, and its 354 registers behind the receive FIFO's word gates between 2.314 and 2.479 ns.
+``make signoff`` ended at 14:19 with status 1, which the sign-off's verdict set, after the own checks and ``make reports`` had passed. The timing and IR summaries, the drop map, the cell growth and the clock arrivals by group are in ``runs/run_t/``. In func at the slow corner, with the constraints' derates, ``clk_link``'s 80 ungated registers arrive between 2.751 and 3.226 ns, and its 354 registers behind clock gates, most of them the receive FIFO's words, between 2.314 and 2.479 ns.
