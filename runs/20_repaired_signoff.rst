@@ -134,3 +134,10 @@ The own checks of ``make signoff`` passed on run T's final database:
 - four-state: ``XPROP PASS``.
 
 ``make signoff`` ended at 14:19 with status 1, which the sign-off's verdict set, after the own checks and ``make reports`` had passed. The timing and IR summaries, the drop map, the cell growth and the clock arrivals by group are in ``runs/run_t/``. In func at the slow corner, with the constraints' derates, ``clk_link``'s 80 ungated registers arrive between 2.751 and 3.226 ns, and its 354 registers behind clock gates, most of them the receive FIFO's words, between 2.314 and 2.479 ns.
+
+Port skew: cause and a first repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port register sits at the west or east edge of the core, so the tree stage's long-leaf step gave each group its own buffer. Those buffers hang on the tree's third-level nets, which have a fanout of 5 or 6 and span 1,000 to 1,460 um, so each is reached over another 450 to 800 um of wire, after the full depth of the tree. For ``sd_data[3]`` the third-level buffer's output is at 2.673 ns, the far buffer's input at 2.819 ns and the clock pin at 3.028 ns.
+
+A script that gives the late groups new ``sg13g2_buf_16`` buffers fed from tree nets driven at least 0.3 ns before the mean (1.97 to 2.03 ns at sign-off), and removes the far buffers left without loads, ran on a copy of the final database: 7 buffers added, 6 removed, 18 nets routed again, 0 DRC and 0 antenna violations. Its arrivals, skew and slack were not measured, because the timing sessions on the changed database did not finish, and its own arrival query read ``clk_core`` through the link clock mux as well, since the stage loader lifts the case analysis on ``test_mode``. The new branches load the east half's second-level net, which can move the thin hold paths of the transmit FIFO. The script is therefore not in the flow, and it is not committed.
