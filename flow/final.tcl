@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] stage.tcl]
 
-load_stage 5_3_eco.odb
+load_stage 5_4_port_skew.odb
 
 # DATABASE
 # The routed database is written as the router left it. Extraction would drop the router's patches, so

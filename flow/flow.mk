@@ -24,7 +24,9 @@ GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/tap.tcl flow/grt.tcl flow/layers.tcl con
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl flow/layers.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_2_route.sha flow/eco.tcl flow/timing_report.tcl flow/layers.tcl flow/extract.tcl \
              flow/extract_rc.tcl constraints/shift.sdc
-FINAL_INPUTS = $(FLOW_DIR)/5_3_eco.sha flow/final.tcl
+PORT_SKEW_INPUTS = $(FLOW_DIR)/5_3_eco.sha flow/port_skew.tcl flow/stage.tcl flow/layers.tcl flow/extract.tcl \
+                   flow/extract_rc.tcl flow/timing_report.tcl
+FINAL_INPUTS = $(FLOW_DIR)/5_4_port_skew.sha flow/final.tcl
 GDS_INPUTS = $(FLOW_DIR)/6_final.sha flow/gds.tcl flow/stream.py flow/fill.py flow/outline.tcl
 HANDOFF_INPUTS = $(FLOW_DIR)/6_gds.sha flow/handoff.tcl flow/handoff_corner.tcl flow/extract_rc.tcl \
                  $(wildcard constraints/*.sdc)
@@ -35,7 +37,7 @@ define update_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1:.sha=)) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn global-place place scan cts grt route eco final gds handoff handoff-read floorplan-check picture \
+.PHONY: FORCE synth floorplan pdn global-place place scan cts grt route eco port-skew final gds handoff handoff-read floorplan-check picture \
         layout-picture
 FORCE:
 
@@ -59,7 +61,9 @@ $(FLOW_DIR)/5_2_route.sha: $(FLOW_DIR)/5_1_grt.sha FORCE
 	$(call update_hash,$@,$(ROUTE_INPUTS))
 $(FLOW_DIR)/5_3_eco.sha: $(FLOW_DIR)/5_2_route.sha FORCE
 	$(call update_hash,$@,$(ECO_INPUTS))
-$(FLOW_DIR)/6_final.sha: $(FLOW_DIR)/5_3_eco.sha FORCE
+$(FLOW_DIR)/5_4_port_skew.sha: $(FLOW_DIR)/5_3_eco.sha FORCE
+	$(call update_hash,$@,$(PORT_SKEW_INPUTS))
+$(FLOW_DIR)/6_final.sha: $(FLOW_DIR)/5_4_port_skew.sha FORCE
 	$(call update_hash,$@,$(FINAL_INPUTS))
 $(FLOW_DIR)/6_gds.sha: $(FLOW_DIR)/6_final.sha FORCE
 	$(call update_hash,$@,$(GDS_INPUTS))
@@ -132,7 +136,18 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha | $(FLOW_DIR)/5_2_route.odb $(S
 	$(call extract_parasitics,5_3_eco)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=5_3_eco_after EXTRACT_STAGE=5_3_eco
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha | $(FLOW_DIR)/5_3_eco.odb $(SRAM_VIEWS)
+# PORT REGISTER CLOCKS
+# The link port registers at the west and east edges hang on the tree's far buffers, which clock them late
+# against the mean of all clk_link registers, and the port skew limit is 0.6 ns. The stage gives them buffers
+# fed from tree nets nearer the root, routes the changed nets and reports timing on a new extraction.
+$(FLOW_DIR)/5_4_port_skew.odb: $(FLOW_DIR)/5_4_port_skew.sha | $(FLOW_DIR)/5_3_eco.odb $(SRAM_VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/port_skew.tcl) RUN_LOG_NAME_STEM=5_4_port_skew ECO_FROM=5_3_eco \
+	  ECO_TO=5_4_port_skew
+	$(call extract_parasitics,5_4_port_skew)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=5_4_port_skew_after \
+	  EXTRACT_STAGE=5_4_port_skew
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.sha | $(FLOW_DIR)/5_4_port_skew.odb $(SRAM_VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_final
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_gds.sha | $(FLOW_DIR)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/gds.tcl) RUN_LOG_NAME_STEM=6_gds
@@ -166,6 +181,7 @@ cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+port-skew: $(FLOW_DIR)/5_4_port_skew.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 handoff: $(HANDOFF_DIR)/pipirima_fast_1p32V_m40C.lib
