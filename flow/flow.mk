@@ -24,8 +24,8 @@ GRT_INPUTS = $(FLOW_DIR)/5_cts.sha flow/tap.tcl flow/grt.tcl flow/layers.tcl con
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.sha flow/route.tcl flow/layers.tcl
 ECO_INPUTS = $(FLOW_DIR)/5_2_route.sha flow/eco.tcl flow/timing_report.tcl flow/layers.tcl flow/extract.tcl \
              flow/extract_rc.tcl constraints/shift.sdc
-PORT_SKEW_INPUTS = $(FLOW_DIR)/5_3_eco.sha flow/port_skew.tcl flow/stage.tcl flow/layers.tcl flow/extract.tcl \
-                   flow/extract_rc.tcl flow/timing_report.tcl
+PORT_SKEW_INPUTS = $(FLOW_DIR)/5_3_eco.sha flow/port_skew.tcl flow/hold_eco.tcl flow/reroute.tcl flow/stage.tcl \
+                   flow/layers.tcl flow/extract.tcl flow/extract_rc.tcl flow/timing_report.tcl constraints/shift.sdc
 FINAL_INPUTS = $(FLOW_DIR)/5_4_port_skew.sha flow/final.tcl
 GDS_INPUTS = $(FLOW_DIR)/6_final.sha flow/gds.tcl flow/stream.py flow/fill.py flow/outline.tcl
 HANDOFF_INPUTS = $(FLOW_DIR)/6_gds.sha flow/handoff.tcl flow/handoff_corner.tcl flow/extract_rc.tcl \
@@ -139,10 +139,15 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.sha | $(FLOW_DIR)/5_2_route.odb $(S
 # PORT REGISTER CLOCKS
 # The link port registers at the west and east edges hang on the tree's far buffers, which clock them late
 # against the mean of all clk_link registers, and the port skew limit is 0.6 ns. The stage gives them buffers
-# fed from tree nets nearer the root, routes the changed nets and reports timing on a new extraction.
+# fed from tree nets nearer the root and routes the changed nets. The input port registers then launch earlier
+# into link_rx's assembly flops, so a hold pass on a new extraction follows, in functional mode and in scan
+# shift, and the timing is reported on a last extraction.
 $(FLOW_DIR)/5_4_port_skew.odb: $(FLOW_DIR)/5_4_port_skew.sha | $(FLOW_DIR)/5_3_eco.odb $(SRAM_VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/port_skew.tcl) RUN_LOG_NAME_STEM=5_4_port_skew ECO_FROM=5_3_eco \
-	  ECO_TO=5_4_port_skew
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/port_skew.tcl) RUN_LOG_NAME_STEM=5_4_port_skew_move ECO_FROM=5_3_eco \
+	  ECO_TO=5_4_port_skew_move
+	$(call extract_parasitics,5_4_port_skew_move)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_4_port_skew_hold \
+	  ECO_FROM=5_4_port_skew_move ECO_TO=5_4_port_skew
 	$(call extract_parasitics,5_4_port_skew)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=5_4_port_skew_after \
 	  EXTRACT_STAGE=5_4_port_skew

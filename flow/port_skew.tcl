@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
@@ -197,48 +198,15 @@ dict for {name net} $emptied {
   odb::dbNet_destroy $net
 }
 
-# PLACEMENT
-# Only the new buffers may move, so every other cell is locked through legalization.
-set locked {}
+# PLACEMENT AND ROUTING
+set unchanged {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $before [$inst getName]]} {
+    lappend unchanged $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+legalize_changes $unchanged
 puts "port skew: $index clock buffers added, [dict size $touched] nets to route again"
-global_route -end_incremental
-
-# ROUTE
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-set route_arguments [list -output_drc $::env(FLOW_DIR)/${to}_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
-
-# ANTENNAS
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_arguments
-  incr rounds
-}
-check_antennas -report_file $::env(FLOW_DIR)/${to}_antenna.rpt
+route_changes $touched $to
 
 save_stage $to.odb
