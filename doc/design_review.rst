@@ -3,7 +3,7 @@ Design review
 
 The design review of the plan gave the findings below in two rounds, each with a concrete failing case. The fixes are in the specification, and every row names the testbench run, assertion or check that covers it.
 
-The status column gives the last result that a run has shown. The bench runs and the gate-level simulation last ran in run T's sign-off, a clean checkout of ``cc06116`` with the repaired RTL of ``4eb3490`` on run T's build (``runs/20_repaired_signoff.rst``), and passed all 17 and all 24 items, the latter on the synthesized and the final netlist. Items that need a layout give that sign-off's result, which failed one check (the port skew of ``clk_link``) that no row below covers.
+The status column gives the last result that a run has shown. The bench runs and the gate-level simulation last ran in run V's sign-off, a clean checkout of ``5928768`` with the repaired RTL of ``4eb3490`` on a copy of run T's build (``runs/21_port_skew.rst``), and passed all 17 and all 24 items, the latter on the synthesized and the final netlist. Items that need a layout give that sign-off's result, in which every check passed except mutants, which is open, and clocks, which failed only on a stale pending row.
 
 First review
 ------------
@@ -65,7 +65,7 @@ First review
      - minor
      - One clock net to both pins.
      - ``sram_wrap`` source, the macro path check (``make own-macro-paths``) and setup in mode ``bist``
-     - passes: setup in ``bist`` is met in run T's sign-off (+0.010 ns at the slow corner, on a solver path), and the macro path check passed (2,520 macro pins at least 0.43 ns)
+     - passes: setup in ``bist`` is met in run V's sign-off (+0.010 ns at the slow corner, on a solver path), and the macro path check passed (2,520 macro pins at least 0.43 ns)
    * - DR-9
      - Sticky fail bits left from scan would fail a BIST pass.
      - minor
@@ -77,25 +77,25 @@ First review
      - minor
      - ``test_mode`` blocks the clear.
      - bench run ``test=test_mode`` (SPI reads in ``test_mode`` with ``spi_cs_n`` high), and the scan shift simulation on the final netlist (``make own-scan-shift``), which holds ``spi_cs_n`` high
-     - passes: the bench run, and the shift simulation on run T's final netlist (all eight chains)
+     - passes: the bench run, and the shift simulation on run V's final netlist (all eight chains)
    * - DR-11
      - BIST power used the slow-corner access energy.
      - minor
      - 91 pJ at typical, 95 mW for the macros, about 110 mW in BIST (estimate).
      - sign-off power and IR in BIST activity (the second sign-off run of ``make signoff``)
-     - passes: 86.97 mW in run T's sign-off
+     - passes: 87.01 mW in run V's sign-off
    * - DR-12
      - Chains stitched by location can end on a link synchronizer's first stage.
      - minor
      - No chain ends on a first stage.
      - scan check on the final database (``make own-scan``, its ``chain k end`` items) and the sign-off crossings check
-     - passes: in run T no chain ends on a first stage, every first stage shifts into its own next stage (the scan check's order items), and the crossings check passes
+     - passes: in run V no chain ends on a first stage, every first stage shifts into its own next stage (the scan check's order items), and the crossings check passes
    * - DR-13
      - No output pad was named, and a 4 mA pad misses the 10 ns half-cycle ``spi_miso`` path.
      - minor
      - ``sg13g2_IOPadOut16mA`` on every output.
      - sign-off timing of ``spi_miso`` in mode ``func``
-     - passes: in run T's sign-off every port budget of ``func`` is met at every corner
+     - passes: in run V's sign-off every port budget of ``func`` is met at every corner
 
 Second review
 -------------

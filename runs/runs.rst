@@ -715,6 +715,17 @@ Logic cells are the cells after synthesis without macros, pads and ABC's buffers
      - 2.256
      - 52.1%
      - 96,003
+   * - run V, the port skew stage on run T's build
+     - ``4eb3490`` (flow of ``5928768``)
+     - final database, GDS and views, sign-off: SIGNOFF FAIL only on the stale pending row of the port skew (every clocks item passed, port skew 0.060 ns at most), mutants open
+     - stage +0.010, sign-off +0.010
+     - 0 (stage and sign-off)
+     - -0.123 after the move, +0.073 after the hold pass (fast, stage), +0.073 (sign-off, fast), +0.024 (sign-off, slow)
+     - 0
+     - 0
+     - 2.256
+     - 52.1%
+     - 96,003
 
 Rows of trials show the run that they were made for. A trial that stopped before the setup repair gives its figures after ``repair_design`` and detailed placement. The CI row is timed after global placement, before ``repair_design``. Placement 6 was built twice, at eight threads and at one, with the same result to the last digit.
 
@@ -742,6 +753,7 @@ Records
 - Release 1.1: the tree trials, run H (the new tree on release 1.0's placement, to detailed route), run I (every release 1.1 change on release 1.0's outline) and run J (release 1.1 on its own outline) (``18_release_1_1.rst``).
 - The RTL repairs after release 1.0, their tests, and run T, the repaired RTL on release 1.0's flow (``19_rtl_repairs.rst``).
 - Run T's GDS, views and sign-off, the three attempts at the mutants check, and the bench's link output timing check on a netlist (``20_repaired_signoff.rst``).
+- The port skew of ``clk_link``: its cause, the port skew stage with its hold pass, and run V's sign-off (``21_port_skew.rst``).
 - Equalizer trials on the reference model, which are not flow runs (``model_equalizer.rst``).
 
-The picture in ``doc/layout.png`` shows the final database of the fifth full pass (run G, ``078b3ee``), without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
+The picture in ``doc/layout.png`` shows the final database of run V, without filler cells. ``make layout-picture`` writes it from ``build/flow/6_final.odb``.
