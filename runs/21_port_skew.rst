@@ -106,6 +106,11 @@ Own checks
 
 ``make signoff`` went on with the own checks on run V's final database: ``FLOORPLAN PASS: 6_final.odb`` (52.1% utilization), ``MACRO PATHS PASS: 2520 macro pins at least 0.43 ns on 6_final.odb`` (the worst 1.200 ns, ``u_ring2``'s ``A_DOUT[61]`` to its capture flop), ``EM PASS``, ``SCAN CHECK PASS`` (8 chains of 1,785 or 1,786 flops, 0.06% apart, 14,284 of 14,284 scan flops) and ``SCAN SHIFT PASS`` (0 wrong of 300 or 301 bits on each chain). The four-state simulation gave ``XPROP PASS``. The timing and IR summaries and the drop map in ``runs/run_v/`` come from ``scripts/release_reports.py`` on the two sign-off runs.
 
+Mutants
+-------
+
+Run V's draw was the same as run T's, and the same five mutants survived (25 of 30). No fourth attempt was made. Two readings of the RTL in this session support the earlier analysis. The filter is user 0, the first in priority, of both ``mem_arb`` instances that it reads through, so no other unit can delay its ring or coefficient words, and the distance at which ``rtl/dfe.sv:185``'s register is copied does not change. In ``test_mode`` every SPI access needs a pulse on ``rst_n``, which clears both halves of the transmit FIFO, so no register write can cut a packet there, and only a scan-loaded state can put an entry without the packet-start flag at the FIFO's head for ``rtl/link_tx.sv:24``.
+
 What was not run
 ----------------
 
