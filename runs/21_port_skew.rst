@@ -104,7 +104,7 @@ Figures
 Own checks
 ~~~~~~~~~~
 
-``make signoff`` went on with the own checks on run V's final database: ``FLOORPLAN PASS: 6_final.odb`` (52.1% utilization), ``MACRO PATHS PASS: 2520 macro pins at least 0.43 ns on 6_final.odb`` (the worst 1.200 ns, ``u_ring2``'s ``A_DOUT[61]`` to its capture flop), ``EM PASS``, ``SCAN CHECK PASS`` (8 chains of 1,785 or 1,786 flops, 0.06% apart, 14,284 of 14,284 scan flops) and ``SCAN SHIFT PASS`` (0 wrong of 300 or 301 bits on each chain). The four-state simulation gave ``XPROP PASS``. ``make reports`` followed, and ``make signoff`` ended with status 1, which the sign-off's verdict set. The timing and IR summaries, the drop map, the cell growth and the clock arrivals by group are in ``runs/run_v/``. In func at the slow corner the 80 ungated ``clk_link`` registers now arrive between 2.452 and 3.243 ns and the 354 behind clock gates between 2.311 and 2.476 ns, so the port registers sit with the gated ones, near the mean.
+``make signoff`` went on with the own checks on run V's final database: ``FLOORPLAN PASS: 6_final.odb`` (52.1% utilization), ``MACRO PATHS PASS: 2520 macro pins at least 0.43 ns on 6_final.odb`` (the worst 1.200 ns, ``u_ring2``'s ``A_DOUT[61]`` to its capture flop), ``EM PASS``, ``SCAN CHECK PASS`` (8 chains of 1,785 or 1,786 flops, 0.06% apart, 14,284 of 14,284 scan flops) and ``SCAN SHIFT PASS`` (0 wrong of 300 or 301 bits on each chain). The four-state simulation gave ``XPROP PASS``. ``make reports`` followed, and ``make signoff`` ended with status 1, which the sign-off's verdict set. The timing and IR summaries, the drop map, the cell growth and the clock arrivals by group are in ``runs/run_v/``. In func at the slow corner the 80 ungated ``clk_link`` registers now arrive between 2.452 and 3.243 ns and the 354 behind clock gates between 2.311 and 2.476 ns (run T: 2.751 to 3.226 and 2.314 to 2.479 ns). That report reads late arrivals with the constraints' derates, so its figures are not those of the port skew check.
 
 Mutants
 -------
